@@ -1,0 +1,58 @@
+# Coruh-CPR build and checks
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+WORK = $(CURDIR)/build/flow
+RESULTS = $(WORK)/results/asap7/cpr/base
+PLACED = $(RESULTS)/3_3_place_gp.odb
+
+# The platform sets DONT_USE_CELLS with '=', so DFFHQx4 (no scan twin) is added here
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+
+.PHONY: synth floorplan place place-timing detail-place cts route ci check-floorplan early signoff-function clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Through global placement, chains stitched
+place:
+	$(ORFS) 3_3_place_gp
+
+detail-place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) CORNERS='slow fast' cts
+
+route:
+	$(ORFS) CORNERS='slow fast' route
+
+check-floorplan:
+	python3 scripts/check_floorplan.py $(PLACED)
+
+early:
+	signoff run signoff/cpr.toml --early $(PLACED) --out build/signoff/cpr-early -j $(THREADS)
+
+signoff-function:
+	signoff run signoff/cpr.toml --only lock,design,bench --out build/signoff/cpr-function -j $(THREADS)
+
+# Every part runs, and any failure fails the whole
+ci:
+	@status=0; \
+	$(MAKE) signoff-function || status=1; \
+	if $(MAKE) place; then $(MAKE) early || status=1; $(MAKE) check-floorplan || status=1; else status=1; fi; \
+	exit $$status
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports
+
+# Slack after global placement
+place-timing:
+	$(ORFS) CPR_REPORT_DB=3_3_place_gp.odb RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_3_place_timing run

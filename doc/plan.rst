@@ -1,0 +1,233 @@
+Coruh-CPR specification
+=======================
+
+Coruh-CPR reconstructs luma for AV1 difference-weighted compound blocks in one
+encoder core. Motion compensation sends it the two inter predictions and the
+source pixels. It sends the residual to the transform and quantization
+partition, takes the quantized levels back, and streams out reconstructed
+pixels, the neighbors that later intra blocks need, and the blend weights for
+the chroma partition. It is one flat hard macro in ASAP7 at 1.06 GHz (943 ps)
+with eight ``fakeram_256x64`` macros. The chip has four encoder cores, each
+with one copy.
+
+The ports, packet formats and arithmetic are specified in the interface
+document (``doc/interface.rst``). This page covers the structure behind them,
+the budgets and the floorplan.
+
+Data flow
+---------
+
+The forward path runs from the west edge to the north edge, the reconstruction
+path from the north edge to the east edge, and the prediction buffer sits
+between them::
+
+    pd  -> ingress -> write queue -> 8 SRAMs -> forward reader -> mask, blend -> fwd -> res (north)
+                                                                                   \-> weight relay -> wt (east)
+    src -> ingress ---------------------------------------------------------------/
+    lvl -> dequant -> row transform -> transpose -> column transform -> reorder -> recon -> rec, nbr (east)
+                             8 SRAMs -> reconstruction reader -> mask, blend -> prediction FIFO -/
+
+=================== ===================================================================
+unit                function
+=================== ===================================================================
+``cpr_ingress``     input registers, packet parser, quantizer table, descriptor queue
+``cpr_pbuf``        prediction buffer: write queue, bank schedule, ring allocation,
+                    forward and reconstruction readers
+``cpr_sram``        wrapper of one ``fakeram_256x64``
+``cpr_mask`` (x2)   difference weight mask with polarity
+``cpr_blend`` (x2)  mask blend, round and clip to 10 bits
+``cpr_fwd``         subtractor, residual and weight outputs, weight relay to the east
+``cpr_dequant``     level times quantizer, 24-bit magnitude mask, clamp to 18 bits
+``cpr_itx_row``     row pass of the 4- and 8-point DCT and ADST, transpose buffer
+``cpr_itx_col``     column pass, reorder buffer
+``cpr_recon``       prediction FIFO, add and clip, reconstructed and neighbor outputs
+``cpr_clock_gate``  wrapper of the kit's integrated clock gate
+=================== ===================================================================
+
+Every stage moves one quad (four pixels) per cycle. The parameter ``LANES`` on
+``cpr`` sets the pixel lanes of the mask, blend, subtract and dequantize
+stages. It is 4. With 2 or 3 lanes a quad takes two cycles in those stages, so
+a 64x64 block takes 2,048 cycles and the 8x8 latency grows past its bound.
+Only 4 lanes meets the targets, and only 4 is built and tested.
+
+Descriptors
+-----------
+
+The parser writes one descriptor for every block header: the block's width and
+height codes, transform size, polarity and the dequantizer pair of its segment
+as the table holds it at that moment. Three readers take descriptors in order:
+the forward reader, the reconstruction reader and the level path. An entry is
+freed when all three have passed it.
+
+The queue has 64 entries. Back-to-back 8x8 blocks arrive every 17 cycles, and a
+block holds its descriptor from its header until its last level has been
+taken, about 17 + 384 + 20 cycles at the transform partition's full return
+latency, so about 25 descriptors are in flight. Sixteen entries would cap that
+stream near 2.6 pixels per cycle.
+
+Prediction buffer
+-----------------
+
+The buffer holds 2,048 words of 64 bits, one quad of one prediction per word.
+Each prediction has a ring of 1,024 quad positions. A block of Q quads takes
+the next Q positions of both rings, starting where the previous block ended,
+so prediction 0 and prediction 1 of a quad share one position. Position ``a``
+of prediction ``p`` lives in macro ``(a + 4p) mod 8`` at row ``128p + a / 8``.
+
+A ring frees positions in the order it fills them, because the reconstruction
+reader reads blocks in order. There is therefore no fragmentation, and a whole
+64x64 block (1,024 quads) always fits, whatever its offset on the ring. This
+matters when a small block precedes a large one. With windows of 64 words per
+segment, one 8x8 block ahead of a 64x64 block left prediction 1 of the large
+block 80 quads short of space, and a transform partition that waits for a
+whole block's residual before returning levels would then wait forever.
+
+A prediction 0 beat at position ``a`` is accepted only when the reconstruction
+reader has already read that position on the previous lap. Prediction 1 beats
+reuse the positions that prediction 0 of the same block has just claimed.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+The two readers alternate cycles. In its cycle a reader at even position ``a``
+fetches quads ``a`` and ``a + 1`` of both predictions from macros ``a``,
+``a + 1``, ``a + 4`` and ``a + 5`` (mod 8). These are always four distinct
+macros, either {0, 1, 4, 5} or {2, 3, 6, 7}, and we call the choice the read's
+class. Each reader thus moves two quads every two cycles, which is exactly the
+full rate.
+
+A prediction beat writes its two quads to an adjacent pair of macros, {0, 1},
+{2, 3}, {4, 5} or {6, 7}, whose class depends only on ``a``. Consecutive beats
+of a prediction alternate classes, so one of any two consecutive beats can be
+written in any cycle. The write queue holds three beats and each cycle writes
+its oldest beat whose class is not being read. Writes may therefore complete
+out of order, and a reader reads a position only when no queued beat holds it.
+An in-order queue stalls whenever the blocked class alternates with the
+readers, and overflows within a few cycles.
+
+Each macro's read data is captured in a register next to the macro in the
+cycle after its own access and in no other, because the macro drives X in the
+cycle after an edge with ``ce_in`` low. The reader's multiplexers come after
+these registers.
+
+Reconstruction latency
+----------------------
+
+The last level of an 8x8 transform block must reach its last reconstructed
+pixel within 40 cycles. Sixteen cycles are spent streaming the 64 pixels out,
+so the column transform must finish by cycle 23.
+
+========================================== ======
+stage                                      cycles
+========================================== ======
+level input register                       1
+dequantize                                 2
+row transform of the last row              5
+round, clamp and write the transpose buffer 1
+issue eight columns, one per cycle         8
+column transform                           5
+round and write the reorder buffer         1
+add and clip in the reorder read, output   17
+total                                      40
+========================================== ======
+
+A butterfly rotation with a 12-bit constant and its carry-propagate add does
+not fit one stage at the slow corner outside SLVT. Each rotation therefore
+leaves its stage in carry-save form, and its carry-propagate add is done in the
+following add level, or in the round and clamp stage after the last rotation.
+Both passes keep five stages. A second stage per rotation would have cost six
+cycles and broken the bound.
+
+The reconstruction reader runs ahead of the transform, up to the 32 quads of
+the prediction FIFO, so the blended prediction is waiting before the residual
+arrives.
+
+Return budget of the transform partition
+----------------------------------------
+
+The full rate holds while the transform partition returns each transform
+block's levels within 384 cycles of its last residual beat. The ring sets the
+bound. On a back-to-back stream of 64x64 blocks, prediction 0 of quad ``y`` of
+block ``k + 1`` arrives 1,025 cycles after prediction 0 of quad ``y`` of block
+``k``, and 512 cycles after prediction 1 of that quad. The reconstruction
+reader must have read quad ``y`` of block ``k`` by then, so the round trip from
+a prediction 1 write to the reconstruction read must stay under about 512
+cycles. It consists of the forward path (about 10 cycles), the wait for the
+rest of the transform block (up to 15), the partition's return, and the level
+path up to the prediction FIFO, less the FIFO's lead.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``, which enters at the south-west corner from the
+core's spine. Nothing is asynchronous. The modes are function (943 ps) and scan
+shift (5 ns) on the same pin.
+
+The reset is synchronous. It clears every control register, drops the blocks
+in flight, clears the quantizer table and holds every valid and ready output
+low. Buffer contents are not cleared. ``cpr_clock_gate`` opens while reset is
+asserted, so every register behind a gate takes its reset value.
+
+Every flip-flop is replaced by the kit's ``SDFH`` scan flop and stitched into
+eight chains by placement order. ``SDFH`` has only an inverted output, so the
+data inverts at each stage. Clock gates sit behind ``cpr_clock_gate``, which
+maps to the kit's ICG with its test enable on ``scan_en``. The SRAMs are not
+scanned.
+
+Floorplan
+---------
+
+The eight macros form a 4 x 2 array against the south edge, in the middle.
+Their pins are on one side edge on M4, so the columns are mirrored in pairs to
+face two channels of about 14 um, which hold the read capture registers. The
+array is about 95 x 84 um. Orientation is R0 or MY in the lower row and MX or
+R180 in the upper row, never rotated, because M4 pins must leave horizontally.
+
+::
+
+     N   [ res_* pins ]               [ lvl_* pins ]
+       +----------------------------------------------+
+       | forward  |  dequant, row and column transform | E
+     W | mask,    +-------------------------------+    | rec_*
+     pd| blend,   | M  ch  M   M  ch  M           |recon| nbr_*
+    src| subtract | M  ch  M   M  ch  M           |blend| wt_*
+       | ingress  +-------------------------------+    |
+    clk+----------------------------------------------+
+     SW                       S
+
+The forward path and the ingress fill the west region, the transform the north
+band and north-east, and the reconstruction path the east region. Residual
+pins sit on the western half of the north edge and level pins on its eastern
+half. The weights cross the block from west to east through a relay of two
+register stages. ``clk``, ``rst_n`` and the scan ports sit on the west edge at
+its southern end. Every port meets a flip-flop through at most one buffer.
+
+Signals route on M2 to M7. M8 and M9 carry the chip's power and the block's
+supply pins. The grid has M1 and M2 rails and M5, M6 and M7 straps below them,
+and the macros' M4 supply stripes are strapped from M5. The SRAM array draws
+about 20 mW over 95 x 84 um, about 2.5 W/mm2, so the straps over it are denser
+than elsewhere. The static IR drop is taken with feed points spaced along the
+M9 straps as the chip's grid feeds them.
+
+The clock enters at the south-west corner and must reach the far east and
+north with at most 350 ps of insertion and 80 ps of skew. The SRAM clock pins
+are taken off the macro tree and hung on the register tree.
+
+Timing
+------
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with 5 % OCV on cells and nets and 10 % on the typical-only SRAM view, 28 ps of
+setup uncertainty and 8 ps of hold uncertainty.
+
+============================== ========== ================================
+interface                      budget     ports
+============================== ========== ================================
+prediction and source inputs   425 ps     ``pd_*``, ``src_*``
+level inputs                   470 ps     ``lvl_*``
+residual outputs               470 ps     ``res_*``
+east outputs                   380 ps     ``rec_*``, ``nbr_*``, ``wt_*``
+============================== ========== ================================
+
+Budgets count from the mean clock arrival at the registers, so a port register
+has the rest of the period, less its own skew against that mean.

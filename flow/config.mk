@@ -1,0 +1,66 @@
+# Coruh-CPR on ASAP7, ORFS settings by stage
+CPR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export CPR_FLOW = $(CPR_ROOT)/flow
+
+export DESIGN_NAME = cpr
+export DESIGN_NICKNAME = cpr
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(addprefix $(CPR_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CPR_ROOT)/design.json))
+export SDC_FILE = $(CPR_FLOW)/cpr_func.sdc
+export CPR_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# Fixed thread count, so that placement repeats
+export NUM_CORES ?= 8
+
+# Prediction buffer SRAMs
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT: they sit on every path twice (launch and
+# capture) and in the tree, where SLVT costs the most leakage. Logic may still take SLVT or RVT.
+# RVT also supplies the ports' BUFx4_ASAP7_75t_R driving cell.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HDL_FRONTEND = slang
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(CPR_FLOW)/outline.tcl
+export CPR_UTILIZATION = 53
+export CPR_ASPECT = 1.7
+export CPR_CORE_MARGIN = 1.08
+export POST_FLOORPLAN_TCL = $(CPR_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(CPR_FLOW)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(CPR_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CPR_FLOW)/macros.tcl
+export CPR_MACRO_CHANNEL = 14
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(CPR_FLOW)/taps.tcl
+export PDN_TCL = $(CPR_FLOW)/pdn.tcl
+
+# Routing layers, signals up to M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(CPR_FLOW)/scan_stitch.tcl
+export CPR_SCAN_CHAINS = 8
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Repair waits for POST_CTS_TCL, which reads the SDC again once the tree is built.
+# The Makefile sets CORNERS = slow fast from this stage on.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(CPR_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(CPR_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,48 @@
+# Die and core from the synthesized area
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Each flop is counted at its scan twin's size, because the swap comes right after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQN} [$master getName] SDFH twin_name]} {
+    set twin [$db findMaster $twin_name]
+    if {$twin ne "NULL"} { set master $twin }
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Snap to the site and the row
+set site NULL
+foreach lib [$db getLibs] {
+  set found [$lib findSite $::env(PLACE_SITE)]
+  if {$found ne "NULL"} { set site $found ; break }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set utilization [expr {$::env(CPR_UTILIZATION) / 100.0}]
+set aspect $::env(CPR_ASPECT)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set margin $::env(CPR_CORE_MARGIN)
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
+  [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+unset -nocomplain ::env(CORE_UTILIZATION)
+
+utl::report [format "Outline: cells %.1f um2 (scan twins), macros %.1f um2, core %.2f x %.2f um at %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,0 +1,8 @@
+# Port budgets again, now against the built tree, then setup and hold repair
+set ::clock_tree_built 1
+source $::env(CPR_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,97 @@
+# Scan chains stitched in placement order
+# Flops are cut into equal bands by height, one chain a band. A chain runs east along the lower
+# half of its band and back west along the upper half, so it starts and ends near the scan pins.
+
+set block [ord::get_db_block]
+set chains $::env(CPR_SCAN_CHAINS)
+
+proc cpr_net_of {block iterm base} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${base}_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Input side of a scan_in port, past its port buffer if there is one
+proc cpr_scan_input_net {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal]} { return [cpr_net_of $block $out [[$iterm getInst] getName]] }
+      }
+    }
+  }
+  return $net
+}
+
+# Drive a scan_out port from a chain's last QN; its old tie cell goes
+proc cpr_drive_scan_output {block port source_net} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set target $bterm
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        # a port buffer: feed it from the chain instead
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        set target $input
+        break
+      }
+    }
+  }
+  $target connect $source_net
+  if {$net eq "NULL"} { return }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1 \
+        && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Flops by height
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set count [llength $flops]
+if {$count < $chains} { utl::error FLW 920 "only $count scan flops" }
+set flops [lsort -integer -index 1 $flops]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set band [lrange $flops $first $last]
+  set half [expr {[llength $band] / 2}]
+  set order [concat \
+    [lsort -integer -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 0 [lrange $band $half end]]]
+
+  set previous [cpr_scan_input_net $block "scan_in\[$chain\]"]
+  foreach entry $order {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $previous
+    set previous [cpr_net_of $block [$inst findITerm QN] [$inst getName]]
+  }
+  cpr_drive_scan_output $block "scan_out\[$chain\]" $previous
+  utl::report "Scan chain $chain: [llength $order] flops"
+}
