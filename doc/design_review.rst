@@ -21,8 +21,8 @@ came from a later reading of the plan.
        starts 16 quads into a window, spans nine windows per prediction and
        needs 18 of 16 segments, so it can never be resident whole.
      - high
-     - Superseded by S1: each prediction has a ring of 1,024 quad positions,
-       so no window grid exists.
+     - Superseded by S1: segments of 16 words, which every block fills
+       exactly.
      - ``test=workload`` (64x64 stream behind one 8x8 block); cycle model in
        ``model/pbuf_cycle.py``
    * - R2
@@ -99,8 +99,10 @@ came from a later reading of the plan.
        prediction 1 of the large block 80 quads short of space. A transform
        partition that waits for a whole block's residual then waits forever.
      - high
-     - Rings of 1,024 quad positions per prediction, freed in order, so
-       4,096 pixels always fit at any offset.
+     - 128 segments of 16 words in one shared pool. Every block is a
+       multiple of 16 quads, so 4,096 pixels always fit at any offset. A
+       ring per prediction, tried first, held the stream to about 1,440
+       cycles per 64x64 block in the cycle model.
      - ``test=withhold``; cycle model
    * - S2
      - Neighbor beats had no stated order and no column or row mark, so a

@@ -267,8 +267,7 @@ The prediction buffer is shared by the writes of the prediction stream and the
 two readers of the forward and reconstruction paths. No access order between
 them is visible at the ports. A reader never reads a quad before both of its
 predictions are written, and the reconstruction reader never passes the
-forward reader. Writes within the three-beat write queue may complete out of
-order.
+forward reader. Writes within the write queue may complete out of order.
 
 A configuration packet and blocks in flight meet at the quantizer table. The
 rule above applies: the packet affects only later headers.

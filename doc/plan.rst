@@ -31,7 +31,7 @@ between them::
 unit                function
 =================== ===================================================================
 ``cpr_ingress``     input registers, packet parser, quantizer table, descriptor queue
-``cpr_pbuf``        prediction buffer: write queue, bank schedule, ring allocation,
+``cpr_pbuf``        prediction buffer: write queue, bank schedule, segment allocation,
                     forward and reconstruction readers
 ``cpr_sram``        wrapper of one ``fakeram_256x64``
 ``cpr_mask`` (x2)   difference weight mask with polarity
@@ -57,7 +57,8 @@ The parser writes one descriptor for every block header: the block's width and
 height codes, transform size, polarity and the dequantizer pair of its segment
 as the table holds it at that moment. Three readers take descriptors in order:
 the forward reader, the reconstruction reader and the level path. An entry is
-freed when all three have passed it.
+freed when all three have passed it. The level path copies each descriptor into
+a two-entry queue of its own when it starts the block.
 
 The queue has 64 entries. Back-to-back 8x8 blocks arrive every 17 cycles, and a
 block holds its descriptor from its header until its last level has been
@@ -68,23 +69,34 @@ stream near 2.6 pixels per cycle.
 Prediction buffer
 -----------------
 
-The buffer holds 2,048 words of 64 bits, one quad of one prediction per word.
-Each prediction has a ring of 1,024 quad positions. A block of Q quads takes
-the next Q positions of both rings, starting where the previous block ended,
-so prediction 0 and prediction 1 of a quad share one position. Position ``a``
-of prediction ``p`` lives in macro ``(a + 4p) mod 8`` at row ``128p + a / 8``.
+The buffer holds 2,048 words of 64 bits, one quad of one prediction per word,
+in 128 segments of 16 words. Segment ``s`` is rows ``2s`` and ``2s + 1`` of
+every macro. Both predictions share one pool through a free list, so the
+prediction 0 of the next block can take space that either prediction of an
+earlier block has just freed.
 
-A ring frees positions in the order it fills them, because the reconstruction
-reader reads blocks in order. There is therefore no fragmentation, and a whole
-64x64 block (1,024 quads) always fits, whatever its offset on the ring. This
-matters when a small block precedes a large one. With windows of 64 words per
-segment, one 8x8 block ahead of a 64x64 block left prediction 1 of the large
-block 80 quads short of space, and a transform partition that waits for a
-whole block's residual before returning levels would then wait forever.
+Quads are numbered along the stream by a position ``x`` that both predictions
+share: a block of Q quads takes positions ``base`` to ``base + Q - 1``, and the
+next block starts at ``base + Q``. Every block is a multiple of 16 quads, so
+every block starts on a group of 16 positions. Each group of each prediction
+gets one segment when its first beat is written, and a map per prediction
+records it. Quad ``x`` of prediction ``p`` lives in macro ``(x + 4p) mod 8`` at
+row ``2 * seg_p[x / 16] + (x / 8) mod 2``. The reconstruction reader returns
+both segments of a group when it has read the group's last quads. After reset
+the first 128 segments are handed out by a counter, so the free list itself
+needs no reset.
 
-A prediction 0 beat at position ``a`` is accepted only when the reconstruction
-reader has already read that position on the previous lap. Prediction 1 beats
-reuse the positions that prediction 0 of the same block has just claimed.
+A beat that opens a group is accepted only while a segment is free. A whole
+64x64 block needs all 128 segments, and it gets them once the blocks ahead of
+it have drained, whatever its alignment. A transform partition that returns
+nothing until a whole block's residual has left therefore never deadlocks.
+
+Two other allocations were rejected on the cycle model (``model/pbuf_cycle.py``).
+Segments of 64 words leave a 64x64 block behind one 8x8 block 80 quads short
+of space, which deadlocks a withholding partition. A separate ring of 1,024
+positions per prediction lets the next block's prediction 0 use only what the
+reconstruction reader has freed in its own ring, which stretches back-to-back
+64x64 blocks to about 1,440 cycles at a 384-cycle return.
 
 Bank schedule
 ~~~~~~~~~~~~~
@@ -99,11 +111,17 @@ full rate.
 A prediction beat writes its two quads to an adjacent pair of macros, {0, 1},
 {2, 3}, {4, 5} or {6, 7}, whose class depends only on ``a``. Consecutive beats
 of a prediction alternate classes, so one of any two consecutive beats can be
-written in any cycle. The write queue holds three beats and each cycle writes
-its oldest beat whose class is not being read. Writes may therefore complete
-out of order, and a reader reads a position only when no queued beat holds it.
-An in-order queue stalls whenever the blocked class alternates with the
-readers, and overflows within a few cycles.
+written in any cycle. The write queue writes its oldest beat whose class is not
+being read. Writes may therefore complete out of order, and a reader reads a
+position only when no queued beat holds it. An in-order queue stalls whenever
+the blocked class alternates with the readers, and overflows within a few
+cycles.
+
+The cycle model never holds more than three beats in the queue, over every
+pattern of reads. The RTL has four slots, because ``pd_ready`` is a register:
+the decision to accept a beat is taken a cycle before the write that makes room
+for it, and an exhaustive search of read patterns leaves up to three beats
+queued after a cycle.
 
 Each macro's read data is captured in a register next to the macro in the
 cycle after its own access and in no other, because the macro drives X in the
@@ -146,15 +164,27 @@ Return budget of the transform partition
 ----------------------------------------
 
 The full rate holds while the transform partition returns each transform
-block's levels within 384 cycles of its last residual beat. The ring sets the
-bound. On a back-to-back stream of 64x64 blocks, prediction 0 of quad ``y`` of
-block ``k + 1`` arrives 1,025 cycles after prediction 0 of quad ``y`` of block
-``k``, and 512 cycles after prediction 1 of that quad. The reconstruction
-reader must have read quad ``y`` of block ``k`` by then, so the round trip from
-a prediction 1 write to the reconstruction read must stay under about 512
-cycles. It consists of the forward path (about 10 cycles), the wait for the
-rest of the transform block (up to 15), the partition's return, and the level
-path up to the prediction FIFO, less the FIFO's lead.
+block's levels within 384 cycles of its last residual beat. The pool sets the
+bound. On a back-to-back stream of 64x64 blocks the forward reader moves one
+quad per cycle, so the residual of quad ``q`` of a block leaves about 525 + q
+cycles after its header, and the reconstruction reader frees that quad about a
+return latency and 40 cycles later, less the 32 quads of the prediction FIFO.
+Meanwhile the next block's predictions arrive at two quads per cycle. The
+cycle model gives these figures for ten 64x64 blocks behind one 8x8 block:
+
+============================= ================= ======================
+return latency (cycles)       block64_interval  segments in use (max)
+============================= ================= ======================
+0                             1,025             71
+128                           1,025             87
+256                           1,025             103
+384                           1,025             119
+461                           1,025             (largest that holds)
+============================= ================= ======================
+
+Each extra pair of segments would buy about 16 cycles of return latency.
+Back-to-back 8x8 blocks at a 384-cycle return hold at most 26 descriptors and
+52 segments, and never stall the prediction port.
 
 Clocks, reset and test
 ----------------------

@@ -27,7 +27,7 @@ module cpr_itx_col (
 );
 
   localparam int INPUT_WIDTH = 16;
-  localparam int OUTPUT_WIDTH = INPUT_WIDTH + 5;
+  localparam int OUTPUT_WIDTH = INPUT_WIDTH - 2;
 
   // issue control
   logic [2:0] tb_full;

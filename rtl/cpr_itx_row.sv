@@ -24,7 +24,7 @@ module cpr_itx_row (
 );
 
   localparam int INPUT_WIDTH = 18;
-  localparam int OUTPUT_WIDTH = INPUT_WIDTH + 5;
+  localparam int OUTPUT_WIDTH = INPUT_WIDTH + 2;
 
   // input assembly
   logic [71:0] left_half;
