@@ -40,14 +40,20 @@ check-floorplan:
 early:
 	signoff run signoff/cpr.toml --early $(PLACED) --out build/signoff/cpr-early -j $(THREADS)
 
-signoff-function:
-	signoff run signoff/cpr.toml --only lock,design,bench --out build/signoff/cpr-function -j $(THREADS)
+# Function checks use four cores, so they can run beside an eight-core flow
+FUNCTION_THREADS ?= 4
 
-# Every part runs, and any failure fails the whole
+signoff-function:
+	signoff run signoff/cpr.toml --only lock,design,bench,mutants --out build/signoff/cpr-function -j $(FUNCTION_THREADS)
+
+# The function checks run beside the flow; every part runs, and any failure fails the whole
 ci:
-	@status=0; \
-	$(MAKE) signoff-function || status=1; \
+	@mkdir -p build; \
+	status=0; \
+	$(MAKE) signoff-function > build/ci-function.log 2>&1 & function_job=$$!; \
 	if $(MAKE) place; then $(MAKE) early || status=1; $(MAKE) check-floorplan || status=1; else status=1; fi; \
+	wait $$function_job || status=1; \
+	cat build/ci-function.log; \
 	exit $$status
 
 clean-flow:

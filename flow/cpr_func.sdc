@@ -32,8 +32,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Port budgets from the mean clock arrival
 set outside [at_mean_arrival clk]
 
+# Scan enable changes only between shift and capture, so its tree gets the whole cycle
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
 # West: prediction and source streams, reset and scan
-set west_in [cpr_ports input {pd_* src_* rst_n scan_en scan_in*}]
+set west_in [cpr_ports input {pd_* src_* rst_n scan_in*}]
 set west_out [cpr_ports output {pd_* src_* scan_out*}]
 set_input_delay {*}$outside -max 425 $west_in
 set_input_delay {*}$outside -min 0 $west_in

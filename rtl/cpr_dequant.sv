@@ -182,17 +182,16 @@ module cpr_dequant (
       input_valid <= transfer;
   end
 
+  // Loaded every cycle and qualified by input_valid, so lvl_valid reaches only the control registers
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      input_levels <= lvl_data;
-      input_dc_q <= first_beat ? desc_dc[0] : desc_ac[0];
-      input_ac_q <= desc_ac[0];
-      input_beat <= beat;
-      input_slot <= first_beat ? slot : tx_slot;
-      input_tx8 <= desc_tx8[0];
-      input_row_adst <= beat_type[0];
-      input_tag <= {beat_type[1], tx_x == last_x, tx_y == last_y, tx_x == last_x && tx_y == last_y};
-    end
+    input_levels <= lvl_data;
+    input_dc_q <= first_beat ? desc_dc[0] : desc_ac[0];
+    input_ac_q <= desc_ac[0];
+    input_beat <= beat;
+    input_slot <= first_beat ? slot : tx_slot;
+    input_tx8 <= desc_tx8[0];
+    input_row_adst <= beat_type[0];
+    input_tag <= {beat_type[1], tx_x == last_x, tx_y == last_y, tx_x == last_x && tx_y == last_y};
   end
 
   // stage 1: |level| * q kept as level * q, modulo 2^24, in carry-save form

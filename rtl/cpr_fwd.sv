@@ -1,6 +1,7 @@
 // Forward outputs: blended quads wait in a FIFO whose space the forward reader holds as credits, meet their
-// source quads, and leave as residual and weight beats. A quad is taken only when both output skids have space,
-// and the weight beat then crosses the block through two relay stages to the east edge.
+// source quads, and leave as residual and weight beats. The oldest quad sits in a head register ahead of the
+// subtract, so the FIFO read mux ends at a flop. A quad is taken only when both output skids have space, and the
+// weight beat then crosses the block through two relay stages to the east edge.
 module cpr_fwd #(
   // power of two
   parameter int FWD_DEPTH = 16
@@ -38,7 +39,6 @@ module cpr_fwd #(
   logic [PTR_BITS:0]     fifo_write;
   logic [PTR_BITS:0]     fifo_read;
   logic [ENTRY_BITS-1:0] fifo_entry [FWD_DEPTH];
-  logic [ENTRY_BITS-1:0] fifo_head;
   logic                  fifo_empty;
 
   for (genvar e = 0; e < FWD_DEPTH; e++) begin : g_fifo
@@ -61,24 +61,52 @@ module cpr_fwd #(
   end
 
   assign fifo_empty = fifo_write == fifo_read;
-  assign fifo_head = fifo_entry[fifo_read[PTR_BITS-1:0]];
+
+  // Head register. It loads from the FIFO, or straight from the input when the FIFO is empty. The input beat is
+  // then written into the FIFO as well and skipped by the read pointer, so the entry clock gates do not wait for
+  // the take decision. The head and the FIFO together hold at most the forward reader's credit.
+  logic                  head_valid;
+  logic                  head_load;
+  logic                  head_fill;
+  logic                  head_gclk;
+  logic [ENTRY_BITS-1:0] fifo_head;
 
   // take one quad
   logic res_space;
   logic wt_space;
   logic take;
 
-  assign take = ~fifo_empty & sq_valid & res_space & wt_space;
+  assign take = head_valid & sq_valid & res_space & wt_space;
   assign fq_pop = take;
   assign sq_take = take;
+  assign head_load = ~head_valid | take;
+  assign head_fill = head_load & (~fifo_empty | bq_valid);
+
+  cpr_clock_gate head_gate (
+    .clk     (clk),
+    .enable  (head_fill),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    if (fifo_empty)
+      fifo_head <= {bq_blk_last, bq_tb_last, bq_weight, bq_pred};
+    else
+      fifo_head <= fifo_entry[fifo_read[PTR_BITS-1:0]];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_write <= '0;
       fifo_read <= '0;
+      head_valid <= 1'b0;
     end else begin
       fifo_write <= fifo_write + (PTR_BITS + 1)'(bq_valid);
-      fifo_read <= fifo_read + (PTR_BITS + 1)'(take);
+      fifo_read <= fifo_read + (PTR_BITS + 1)'(head_fill);
+      if (head_load)
+        head_valid <= ~fifo_empty | bq_valid;
     end
   end
 

@@ -60,16 +60,17 @@ module cpr_itx_1d #(
     '{'{3784, 1567}, '{1567, -3784}, '{3784, -1567}, '{1567, 3784}}
   };
 
-  // stage 5 trees on lanes 2 to 5 with the ADST8 output permutation and negation folded in
+  // Stage 5 trees on lanes 2 to 5 with the ADST8 output permutation and negation folded in. The ADST8
+  // rotation by 32 multiplies the pre-added sources 8 to 11 (lanes 4 + 5, 7 + 6, 7 - 6 and 5 - 4) once.
   localparam int STAGE5_SOURCE [3][4][2] = '{
     '{'{2, 0}, '{3, 0}, '{4, 0}, '{5, 0}},
     '{'{2, 0}, '{3, 0}, '{4, 0}, '{5, 0}},
-    '{'{4, 5}, '{7, 6}, '{7, 6}, '{4, 5}}
+    '{'{8, 0}, '{9, 0}, '{10, 0}, '{11, 0}}
   };
   localparam int STAGE5_CONSTANT [3][4][2] = '{
     '{'{4096, 0}, '{4096, 0}, '{4096, 0}, '{4096, 0}},
     '{'{4096, 0}, '{4096, 0}, '{4096, 0}, '{4096, 0}},
-    '{'{2896, 2896}, '{-2896, -2896}, '{2896, -2896}, '{-2896, 2896}}
+    '{'{2896, 0}, '{-2896, 0}, '{2896, 0}, '{2896, 0}}
   };
 
   localparam int FIRST_LANE [3] = '{0, 4, 2};
@@ -93,6 +94,8 @@ module cpr_itx_1d #(
 
   // width of a source lane: stage 1 reads inputs, later trees read lanes 0 to 3 at the wide width
   function automatic int source_width(int stage, int source);
+    if (source >= 8)
+      return WIDTH + 1;
     return (stage == 0 || source >= 4) ? WIDTH : WIDE;
   endfunction
 
@@ -237,7 +240,7 @@ module cpr_itx_1d #(
   end
 
   // 4-point remap: y0..y3 go to lanes 0, 2, 4, 6 and the odd lanes are zero
-  logic [WIDE-1:0] tree_source [3][8];
+  logic [WIDE-1:0] tree_source [3][12];
 
   for (genvar lane = 0; lane < 8; lane++) begin : remap
     logic [WIDTH-1:0] value;
@@ -251,11 +254,15 @@ module cpr_itx_1d #(
     assign tree_source[0][lane] = WIDE'($signed(value));
   end
 
+  for (genvar source = 8; source < 12; source++) begin : no_sum
+    assign tree_source[0][source] = '0;
+    assign tree_source[1][source] = '0;
+  end
+
   // stages 1, 3 and 5: carry-save trees
   logic [WIDE-1:0]       high_sum [3][8];
   logic [WIDE-1:0]       high_carry [3][8];
   logic [12:0]           fraction [3][8];
-  logic [TREE_WIDTH-1:0] tree_total [3][8];
 
   for (genvar stage = 0; stage < 3; stage++) begin : tree
     logic [2:0] select;
@@ -329,19 +336,21 @@ module cpr_itx_1d #(
         end
       end
 
-      logic [TREE_WIDTH-1:0] sum_q;
-      logic [TREE_WIDTH-1:0] carry_q;
+      // Round2 by 12 later: high words plus the carry out of the fraction, which is resolved here. Stage 2
+      // also needs the stage 1 fractions themselves for ADST4, later stages only their carry.
+      logic [WIDE-1:0] high_sum_q;
+      logic [WIDE-1:0] high_carry_q;
+      logic [12:0]     fraction_q;
 
       always_ff @(posedge clk) begin
-        sum_q <= reduce[DEPTH].vector[0];
-        carry_q <= reduce[DEPTH].vector[1];
+        high_sum_q <= reduce[DEPTH].vector[0][TREE_WIDTH-1:12];
+        high_carry_q <= reduce[DEPTH].vector[1][TREE_WIDTH-1:12];
+        fraction_q <= {1'b0, reduce[DEPTH].vector[0][11:0]} + {1'b0, reduce[DEPTH].vector[1][11:0]};
       end
 
-      // Round2 by 12 later: high words plus the carry out of the fraction
-      assign high_sum[stage][lane] = sum_q[TREE_WIDTH-1:12];
-      assign high_carry[stage][lane] = carry_q[TREE_WIDTH-1:12];
-      assign fraction[stage][lane] = {1'b0, sum_q[11:0]} + {1'b0, carry_q[11:0]};
-      assign tree_total[stage][lane] = sum_q + carry_q;
+      assign high_sum[stage][lane] = high_sum_q;
+      assign high_carry[stage][lane] = high_carry_q;
+      assign fraction[stage][lane] = fraction_q;
     end
   end
 
@@ -488,45 +497,59 @@ module cpr_itx_1d #(
     assign tree_source[2][lane] = stage4[lane];
   end
 
-  // stage 5 plain lanes 0, 1, 6 and 7 (ADST8 takes D4, D5 and D1 there)
-  logic [WIDE-1:0] stage5 [4];
-  logic [2:0]      select5;
+  // ADST8 pre-adds of the stage 5 rotation, exact in WIDTH + 1 bits
+  assign tree_source[2][8] = stage4[4] + stage4[5];
+  assign tree_source[2][9] = stage4[7] + stage4[6];
+  assign tree_source[2][10] = stage4[7] - stage4[6];
+  assign tree_source[2][11] = stage4[5] - stage4[4];
 
-  assign select5 = kind[4];
-
-  always_ff @(posedge clk) begin
-    stage5[0] <= stage4[0];
-    stage5[1] <= select5[ADST8] ? stage4[3] : stage4[1];
-    stage5[2] <= select5[ADST8] ? stage4[2] : stage4[6];
-    stage5[3] <= select5[ADST8] ? stage4[1] : stage4[7];
-  end
-
-  // output: final Round2 of the pass, with the ADST8 negation on lanes 1 and 7 (lanes 2 to 5 negate in their trees)
+  // stage 5 plain lanes 0, 1, 6 and 7 (ADST8 takes D4, D5 and D1 there) with the final Round2 of the pass
+  // and the ADST8 negation on lanes 1 and 7 (lanes 2 to 5 negate in their trees)
   localparam int PLAIN_LANE [4] = '{0, 1, 6, 7};
 
-  logic [4:0] final_shift;
-  logic       negate;
+  logic [WIDE-1:0] plain [4];
+  logic [2:0]      select5;
+  logic [4:0]      plain_shift;
+  logic            negate;
 
-  assign final_shift = mode[5][1] ? 5'(SHIFT8) : 5'(SHIFT4);
-  assign negate = mode[5] == 2'd3;
+  assign select5 = kind[4];
+  assign plain[0] = stage4[0];
+  assign plain[1] = select5[ADST8] ? stage4[3] : stage4[1];
+  assign plain[2] = select5[ADST8] ? stage4[2] : stage4[6];
+  assign plain[3] = select5[ADST8] ? stage4[1] : stage4[7];
+  assign plain_shift = mode[4][1] ? 5'(SHIFT8) : 5'(SHIFT4);
+  assign negate = select5[ADST8];
 
   for (genvar index = 0; index < 4; index++) begin : plain_result
-    logic [WIDE:0] value;
-    logic [WIDE:0] rounding;
-    logic [WIDE:0] total;
+    logic [WIDE:0]         value;
+    logic [WIDE:0]         rounding;
+    logic [WIDE:0]         total;
+    logic [OUTPUT_WIDTH-1:0] result_q;
 
-    assign value = {stage5[index][WIDE-1], stage5[index]};
-    assign rounding = (final_shift != 0) ? ((WIDE+1)'(1) << (final_shift - 1)) : '0;
+    assign value = {plain[index][WIDE-1], plain[index]};
+    assign rounding = (plain_shift != 0) ? ((WIDE+1)'(1) << (plain_shift - 1)) : '0;
     if (index == 0 || index == 2) begin : positive
       assign total = value + rounding;
     end else begin : signed_lane
       assign total = (negate ? ~value : value) + rounding + (WIDE+1)'(negate);
     end
-    assign out_data[PLAIN_LANE[index]*OUTPUT_WIDTH +: OUTPUT_WIDTH] = OUTPUT_WIDTH'($signed(total) >>> final_shift);
+
+    always_ff @(posedge clk) begin
+      result_q <= OUTPUT_WIDTH'($signed(total) >>> plain_shift);
+    end
+
+    assign out_data[PLAIN_LANE[index]*OUTPUT_WIDTH +: OUTPUT_WIDTH] = result_q;
   end
 
+  // output: tree lanes resolve their carry-save words, the fraction carry and the final Round2
+  logic [4:0] final_shift;
+
+  assign final_shift = mode[5][1] ? 5'(SHIFT8) : 5'(SHIFT4);
+
   for (genvar lane = 2; lane < 6; lane++) begin : tree_result
-    assign out_data[lane*OUTPUT_WIDTH +: OUTPUT_WIDTH] = OUTPUT_WIDTH'($signed(tree_total[2][lane]) >>> (final_shift + 12));
+    logic [WIDE-1:0] total;
+    assign total = high_sum[2][lane] + high_carry[2][lane] + WIDE'(fraction[2][lane][12]);
+    assign out_data[lane*OUTPUT_WIDTH +: OUTPUT_WIDTH] = OUTPUT_WIDTH'($signed(total) >>> final_shift);
   end
 
   assign out_valid = valid[5];

@@ -76,8 +76,6 @@ module cpr_pbuf #(
   logic [6:0] write1_segment;
   logic [6:0] map0 [128];
   logic [6:0] map1 [128];
-  logic [6:0] fwd_segment0;
-  logic [6:0] fwd_segment1;
   logic [6:0] rec_segment0;
   logic [6:0] rec_segment1;
 
@@ -115,6 +113,8 @@ module cpr_pbuf #(
   logic [8:0]                 fwd_count;
   logic [8:0]                 rec_count;
   logic                       fwd_hit;
+  logic                       fwd_clear;
+  logic                       rec_clear;
   logic                       fwd_go;
   logic                       rec_go;
   logic                       read_go;
@@ -127,20 +127,9 @@ module cpr_pbuf #(
   logic                       rec_blk_end;
   logic                       fwd_tb_end;
 
-  always_comb begin
-    fwd_hit = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      fwd_hit |= slot_valid[i] && (slot_pair[i] == fwd_pos[11:1]);
-    end
-  end
-
-  assign fwd_go = ~next_is_rec & fd_valid & (fwd_pos != write1_pos) & ~fwd_hit
-                  & (fwd_credit >= FWD_CREDIT_BITS'(2));
-  assign rec_go = next_is_rec & rd_valid & (rec_pos != fwd_pos) & (rec_credit >= REC_CREDIT_BITS'(2));
+  assign fwd_go = ~next_is_rec & fd_valid & fwd_clear & (fwd_credit >= FWD_CREDIT_BITS'(2));
+  assign rec_go = next_is_rec & rd_valid & rec_clear & (rec_credit >= REC_CREDIT_BITS'(2));
   assign read_go = fwd_go | rec_go;
-  assign read_pos = next_is_rec ? rec_pos[3:1] : fwd_pos[3:1];
-  assign read_segment0 = next_is_rec ? rec_segment0 : fwd_segment0;
-  assign read_segment1 = next_is_rec ? rec_segment1 : fwd_segment1;
 
   // block geometry: a block has 8 << (width + height) quad pairs
   assign fwd_size = 9'((10'd8 << ({1'b0, fd_width} + {1'b0, fd_height})) - 10'd1);
@@ -149,36 +138,70 @@ module cpr_pbuf #(
   assign rec_blk_end = rec_count == rec_size;
   assign fwd_tb_end = fd_tx8 ? (fwd_count[2:0] == 3'd7) : fwd_count[0];
 
-  // oldest queue entry whose class is not being read
-  logic [SLOTS-1:0] eligible;
+  // Oldest queue entry whose class is not being read. The choice is made for both outcomes of the read decision
+  // (index 1 with a read, 0 without) from registers alone, and read_go picks one late.
+  logic [SLOTS-1:0] eligible [2];
+  logic [SLOTS-1:0] choice [2];
+  logic [1:0]       choice_go;
+  logic [1:0]       choice_port [2];
+  logic [7:0]       choice_addr [2];
   logic [SLOTS-1:0] write_sel;
-  logic             write_go;
-  logic [10:0]      write_pair;
-  logic [6:0]       write_segment;
-  logic             write_pred;
 
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      eligible[i] = slot_valid[i] & ~(read_go & (slot_pair[i][0] == read_pos[1]));
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      write_sel[i] = eligible[i];
-      for (int j = 0; j < SLOTS; j++) begin
-        if (slot_older[j][i] && eligible[j]) begin
-          write_sel[i] = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      logic [10:0] pair;
+      logic [6:0]  segment;
+      logic        pred;
+
+      for (int i = 0; i < SLOTS; i++) begin
+        eligible[c][i] = slot_valid[i] & ~(c[0] & (slot_pair[i][0] == read_pos[1]));
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        choice[c][i] = eligible[c][i];
+        for (int j = 0; j < SLOTS; j++) begin
+          if (slot_older[j][i] && eligible[c][j]) begin
+            choice[c][i] = 1'b0;
+          end
         end
       end
-    end
-    write_go = |eligible;
-    write_pair = '0;
-    write_segment = '0;
-    write_pred = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (write_sel[i]) begin
-        write_pair |= slot_pair[i];
-        write_segment |= slot_segment[i];
-        write_pred |= slot_pred[i];
+      choice_go[c] = |eligible[c];
+      pair = '0;
+      segment = '0;
+      pred = 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (choice[c][i]) begin
+          pair |= slot_pair[i];
+          segment |= slot_segment[i];
+          pred |= slot_pred[i];
+        end
       end
+      choice_port[c] = {pair[1] ^ pred, pair[0]};
+      choice_addr[c] = {segment, pair[2]};
+    end
+  end
+
+  assign write_sel = read_go ? choice[1] : choice[0];
+
+  // Position checks and the read position one cycle ahead, so the compares stay out of the read decision. Each
+  // is used only in its reader's cycle and computed in the other reader's cycle, when that reader's position holds
+  // still. A beat pushed in between can only meet fwd_pos if prediction 1 had not reached it, which blocks the
+  // read anyway, and a slot written in between is already cleared here.
+  always_comb begin
+    fwd_hit = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      fwd_hit |= slot_valid[i] && !write_sel[i] && (slot_pair[i] == fwd_pos[11:1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_clear <= 1'b0;
+      rec_clear <= 1'b0;
+      read_pos <= '0;
+    end else begin
+      fwd_clear <= (fwd_pos != write1_pos) & ~fwd_hit;
+      rec_clear <= (rec_pos != fwd_pos) | fwd_go;
+      read_pos <= next_is_rec ? fwd_pos[3:1] : rec_pos[3:1];
     end
   end
 
@@ -341,9 +364,10 @@ module cpr_pbuf #(
     end
   end
 
-  // One lookup per map serves both readers: each reader's ids are reloaded in the other reader's cycle, just ahead
-  // of its own. A reader that crosses into a new group therefore finds the new ids at its next read, and a group
-  // opened by a beat that is still queued cannot be read before the lookup has seen its map entry.
+  // One lookup per map serves both readers: each cycle looks up the group of the reader whose cycle comes next, into
+  // read_segment0/1. A reader that crosses into a new group therefore finds the new ids at its next read, and a
+  // group opened by a beat that is still queued cannot be read before the lookup has seen its map entry. The
+  // reconstruction reader's ids are also kept for the free list.
   logic [6:0] lookup_group;
   logic [6:0] lookup_segment0;
   logic [6:0] lookup_segment1;
@@ -353,10 +377,9 @@ module cpr_pbuf #(
   assign lookup_segment1 = map1[lookup_group];
 
   always_ff @(posedge clk) begin
-    if (next_is_rec) begin
-      fwd_segment0 <= lookup_segment0;
-      fwd_segment1 <= lookup_segment1;
-    end else begin
+    read_segment0 <= lookup_segment0;
+    read_segment1 <= lookup_segment1;
+    if (!next_is_rec) begin
       rec_segment0 <= lookup_segment0;
       rec_segment1 <= lookup_segment1;
     end
@@ -370,11 +393,30 @@ module cpr_pbuf #(
   logic [SLOTS-1:0] port_slot;
   logic [63:0]      port_wdata_even;
   logic [63:0]      port_wdata_odd;
-  logic [3:0]  port_read;
-  logic [3:0]  capture_en;
-  logic [1:0]  write_port;
+  logic [3:0]       port_read;
+  logic [3:0]       capture_en;
+  logic [3:0]       port_hit;
+  logic [3:0]       port_write [2];
+  logic [7:0]       port_next [4];
 
-  assign write_port = {write_pair[1] ^ write_pred, write_pair[0]};
+  // per port: read here, write here with and without a read, next address
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      port_hit[k] = k[0] == read_pos[1];
+      for (int c = 0; c < 2; c++) begin
+        port_write[c][k] = choice_go[c] && (2'(k) == choice_port[c]);
+      end
+      if (!read_go) begin
+        port_next[k] = choice_addr[0];
+      end else if (port_write[1][k]) begin
+        port_next[k] = choice_addr[1];
+      end else if (k[1] == read_pos[2]) begin
+        port_next[k] = {read_segment0, read_pos[3]};
+      end else begin
+        port_next[k] = {read_segment1, read_pos[3]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -383,25 +425,15 @@ module cpr_pbuf #(
       port_read <= '0;
       capture_en <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        port_read[k] <= read_go && (k[0] == read_pos[1]);
-        port_we[k] <= write_go && (2'(k) == write_port);
-        port_ce[k] <= (read_go && (k[0] == read_pos[1])) || (write_go && (2'(k) == write_port));
-      end
+      port_read <= read_go ? port_hit : 4'd0;
+      port_we <= read_go ? port_write[1] : port_write[0];
+      port_ce <= read_go ? (port_hit | port_write[1]) : port_write[0];
       capture_en <= port_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (write_go && (2'(k) == write_port)) begin
-        port_addr[k] <= {write_segment, write_pair[2]};
-      end else if (k[1] == read_pos[2]) begin
-        port_addr[k] <= {read_segment0, read_pos[3]};
-      end else begin
-        port_addr[k] <= {read_segment1, read_pos[3]};
-      end
-    end
+    port_addr <= port_next;
     port_slot <= write_sel;
   end
 

@@ -1,9 +1,10 @@
 // Reconstruction. Blended prediction quads wait in a 32-quad FIFO whose space the reconstruction reader
 // holds as credits, one returned on rp_pop for every quad used. A complete reorder buffer half is read in
-// raster quad order, added to the prediction and clipped, and the quad goes to a two-entry rec output
-// buffer together with the neighbor beats it completes. Those beats enter the neighbor queue when the rec
-// beat is transferred, the column beat ahead of the row beat. Reads wait for room in both outputs, so
-// the registered state alone decides them and the ready inputs only steer the output registers.
+// raster quad order into a stage register beside its prediction, added and clipped in the next cycle, and
+// the quad goes to a two-entry rec output buffer together with the neighbor beats it completes. Those beats
+// enter the neighbor queue when the rec beat is transferred, the column beat ahead of the row beat. Reads
+// wait for room in both outputs, so the registered state alone decides them and the ready inputs only steer
+// the output registers.
 module cpr_recon (
   input  logic        clk,
   input  logic        rst_n,
@@ -94,13 +95,16 @@ module cpr_recon (
   assign rb_release = read && last_quad;
   assign rb_release_tx8 = tx8;
 
-  // output space
+  // Output space. The stage register counts as a third rec entry: it holds its quad while both rec entries
+  // are full, so a read needs only one free place among the three.
   logic [1:0] rec_valid_q;
+  logic       stage_valid;
+  logic       stage_move;
   logic [2:0] neighbor_reserved;
   logic       rec_pop;
   logic       neighbor_pop;
 
-  assign read = (rb_full != 3'd0) && (prediction_count != 6'd0) && !rec_valid_q[1]
+  assign read = (rb_full != 3'd0) && (prediction_count != 6'd0) && !(stage_valid && rec_valid_q[1])
              && (neighbor_reserved <= 3'(NEIGHBOR_DEPTH - 2));
 
   always_ff @(posedge clk) begin
@@ -117,31 +121,64 @@ module cpr_recon (
     end
   end
 
-  // add and clip
-  logic [39:0] pixels;
-
-  for (genvar lane = 0; lane < 4; lane++) begin : add
-    logic signed [12:0] sum;
-    assign sum = $signed({3'b000, prediction[read_pointer][10*lane +: 10]})
-               + $signed({rb_quad[12*lane + 11], rb_quad[12*lane +: 12]});
-    assign pixels[10*lane +: 10] = sum[12] ? 10'd0 : (sum[11:10] != 2'b00) ? 10'd1023 : sum[9:0];
-  end
-
   // neighbor beats completed by this quad
-  logic [9:0] column_pixels [3];
-  logic       right_quad;
-  logic       column_complete;
-  logic       row_complete;
-  logic       block_last;
+  logic right_quad;
+  logic column_complete;
+  logic row_complete;
+  logic block_last;
 
   assign right_quad = info[2] && (!tx8 || quad[0]);
   assign column_complete = right_quad && row[1:0] == 2'd3;
   assign row_complete = info[1] && row == (tx8 ? 3'd7 : 3'd3);
   assign block_last = info[0] && last_quad;
 
+  // Stage register. The reorder and prediction reads end here, and the add starts from flops in the next cycle.
+  logic [47:0] stage_residual;
+  logic [39:0] stage_prediction;
+  logic        stage_last;
+  logic        stage_column;
+  logic        stage_row;
+  logic        stage_keep;
+  logic [1:0]  stage_index;
+
+  assign stage_move = stage_valid && (!rec_valid_q[1] || rec_pop);
+
   always_ff @(posedge clk) begin
-    if (read && right_quad && row[1:0] != 2'd3)
-      column_pixels[row[1:0]] <= pixels[39:30];
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= read || (stage_valid && !stage_move);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      stage_residual <= rb_quad;
+      stage_prediction <= prediction[read_pointer];
+      stage_last <= block_last;
+      stage_column <= column_complete;
+      stage_row <= row_complete;
+      stage_keep <= right_quad && row[1:0] != 2'd3;
+      stage_index <= row[1:0];
+    end
+  end
+
+  // add and clip
+  logic [39:0] pixels;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : add
+    logic signed [12:0] sum;
+    assign sum = $signed({3'b000, stage_prediction[10*lane +: 10]})
+               + $signed({stage_residual[12*lane + 11], stage_residual[12*lane +: 12]});
+    assign pixels[10*lane +: 10] = sum[12] ? 10'd0 : (sum[11:10] != 2'b00) ? 10'd1023 : sum[9:0];
+  end
+
+  // Right column pixels of rows 0 to 2 of each group of four. A held stage writes the same value again.
+  logic [9:0] column_pixels [3];
+
+  always_ff @(posedge clk) begin
+    if (stage_valid && stage_keep)
+      column_pixels[stage_index] <= pixels[39:30];
   end
 
   // rec output buffer: entry 0 drives the port
@@ -158,10 +195,10 @@ module cpr_recon (
 
   assign rec_new = '{
     data: pixels,
-    last: block_last,
-    column: column_complete,
+    last: stage_last,
+    column: stage_column,
     column_data: {pixels[39:30], column_pixels[2], column_pixels[1], column_pixels[0]},
-    row: row_complete
+    row: stage_row
   };
   assign rec_valid = rec_valid_q[0];
   assign rec_data = rec_entry[0].data;
@@ -172,7 +209,7 @@ module cpr_recon (
     if (!rst_n) begin
       rec_valid_q <= '0;
     end else begin
-      case ({read, rec_pop})
+      case ({stage_move, rec_pop})
         2'b10: rec_valid_q <= {rec_valid_q[0], 1'b1};
         2'b01: rec_valid_q <= {1'b0, rec_valid_q[1]};
         default: ;
@@ -183,7 +220,7 @@ module cpr_recon (
   always_ff @(posedge clk) begin
     if (rec_pop || !rec_valid_q[0])
       rec_entry[0] <= rec_valid_q[1] ? rec_entry[1] : rec_new;
-    if (read && rec_valid_q[0] && !rec_pop)
+    if (stage_move && rec_valid_q[0] && (rec_valid_q[1] || !rec_pop))
       rec_entry[1] <= rec_new;
   end
 

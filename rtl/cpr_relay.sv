@@ -47,7 +47,8 @@ module cpr_relay #(
     if (head_load) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
-    if (push && !head_load) begin
+    // The spare entry follows the input while it is empty, so in_valid reaches only the control registers
+    if (!spare_valid) begin
       spare_data <= in_data;
     end
   end

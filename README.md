@@ -1,0 +1,56 @@
+# Coruh-CPR
+
+Coruh-CPR is the AV1 compound-prediction reconstruction block of a transcoder's
+encoder core. It takes the two inter predictions and the source pixels of
+difference-weighted compound blocks, sends the residual to the transform and
+quantization partition, takes the quantized levels back, and streams out the
+reconstructed luma, the neighbors for later intra blocks and the blend weights
+for the chroma partition. It is one flat ASAP7 hard macro at 1.06 GHz with
+eight `fakeram_256x64` SRAMs.
+
+![placed layout](runs/placed.png)
+
+The specification is in `doc/plan.rst` and the port contract in
+`doc/interface.rst`. Design review results are in `doc/design_review.rst`.
+
+## Targets and measured results
+
+Figures name the run that gave them (see `runs/README.rst`). Nothing here is
+signed off yet.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sustained rate, `block64_cycles` | at most 1,024 | 1,024 | bench `test=workload` |
+| `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | bench `test=workload` |
+| 8x8 latency, `tx8_latency` | at most 40 cycles | 39 | bench `test=latency` |
+| period at SS | 943 ps | see `runs/README.rst` | placement |
+| clock insertion, skew | 350 ps, 80 ps | not built yet | |
+| SLVT share, RVT share | at most 25 %, at least 30 % | not measured yet | |
+| static IR drop | 2 % per rail | not measured yet | |
+| placed cells | about 50,000 | see `runs/README.rst` | synthesis |
+
+The 128-bit prediction port carries exactly four pixels a beat, and the in-band
+header of each packet takes one more beat. A 64x64 block therefore needs at
+least 1,025 cycles of the port (`block64_interval`), and `block64_cycles` is
+that interval less the header beat.
+
+## Building and testing
+
+The test command is `make ci`. It runs the sign-off command's lock, design and
+bench checks, synthesis and placement through global placement, the sign-off
+command's early constraint check on the placed database, and
+`scripts/check_floorplan.py`, which holds the placed design to the floorplan
+and scan targets. `.ci/run` installs what it needs and calls it.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`. Results go to `build/`, which is best made a link to a cache
+folder. `python3 model/gen_cases.py --out tests/cases` regenerates the bench
+vectors, and `--check` compares them with the committed ones.
+
+Tools needed: OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the
+`signoff` command, which is the project's sign-off.
+
+## Status
+
+Open items are listed in `signoff/pending`.
