@@ -6,32 +6,36 @@ WORK = $(CURDIR)/build/flow
 RESULTS = $(WORK)/results/asap7/cpr/base
 PLACED = $(RESULTS)/3_3_place_gp.odb
 
-# The platform sets DONT_USE_CELLS with '=', so DFFHQx4 (no scan twin) is added here
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# The platform sets DONT_USE_CELLS with '=', so DFFHQx4 (no scan twin) is added here.
+# Synthesis keeps to plain flops; once they are swapped for SDFH, repair may size the scan flops.
+DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
   $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_SYNTH)'
+ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: synth floorplan place place-timing detail-place cts route ci check-floorplan early signoff-function clean-flow
 
 synth:
-	$(ORFS) synth
+	$(ORFS_SYNTH) synth
 
-floorplan:
+floorplan: synth
 	$(ORFS) floorplan
 
 # Through global placement, chains stitched
-place:
+place: synth
 	$(ORFS) 3_3_place_gp
 
-detail-place:
+detail-place: synth
 	$(ORFS) place
 
-cts:
+cts: synth
 	$(ORFS) CORNERS='slow fast' cts
 
-route:
+route: synth
 	$(ORFS) CORNERS='slow fast' route
 
 check-floorplan:

@@ -95,3 +95,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   cpr_drive_scan_output $block "scan_out\[$chain\]" $previous
   utl::report "Scan chain $chain: [llength $order] flops"
 }
+
+# Buffers that timing-driven placement added have no supply connections yet
+global_connect

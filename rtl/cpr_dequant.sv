@@ -80,28 +80,50 @@ module cpr_dequant (
     end
   end
 
+  // Both outcomes of a pop are prepared from registers, so lvl_valid only picks one at the end
+  logic        load0_if_pop;
+  logic        load0_if_stay;
+  logic        load1_if_pop;
+  logic        load1_if_stay;
+  logic [1:0]  width0_if_pop;
+  logic [1:0]  height0_if_pop;
+  logic        tx80_if_pop;
+  logic [12:0] dc0_if_pop;
+  logic [12:0] ac0_if_pop;
+  logic [1:0]  width0_if_stay;
+  logic [1:0]  height0_if_stay;
+  logic        tx80_if_stay;
+  logic [12:0] dc0_if_stay;
+  logic [12:0] ac0_if_stay;
+
+  assign load0_if_pop = desc_push && (desc_count == 2'd1);
+  assign load0_if_stay = desc_push && (desc_count == 2'd0);
+  assign load1_if_pop = desc_push && (desc_count == 2'd2);
+  assign load1_if_stay = desc_push && (desc_count == 2'd1);
+
+  assign width0_if_pop = load0_if_pop ? lq_width : desc_width[1];
+  assign height0_if_pop = load0_if_pop ? lq_height : desc_height[1];
+  assign tx80_if_pop = load0_if_pop ? lq_tx8 : desc_tx8[1];
+  assign dc0_if_pop = load0_if_pop ? lq_dc : desc_dc[1];
+  assign ac0_if_pop = load0_if_pop ? lq_ac : desc_ac[1];
+  assign width0_if_stay = load0_if_stay ? lq_width : desc_width[0];
+  assign height0_if_stay = load0_if_stay ? lq_height : desc_height[0];
+  assign tx80_if_stay = load0_if_stay ? lq_tx8 : desc_tx8[0];
+  assign dc0_if_stay = load0_if_stay ? lq_dc : desc_dc[0];
+  assign ac0_if_stay = load0_if_stay ? lq_ac : desc_ac[0];
+
   always_ff @(posedge clk) begin
-    if (desc_pop) begin
-      desc_width[0] <= desc_width[1];
-      desc_height[0] <= desc_height[1];
-      desc_tx8[0] <= desc_tx8[1];
-      desc_dc[0] <= desc_dc[1];
-      desc_ac[0] <= desc_ac[1];
-    end
-    if (desc_push) begin
-      if (desc_count_next == 2'd1) begin
-        desc_width[0] <= lq_width;
-        desc_height[0] <= lq_height;
-        desc_tx8[0] <= lq_tx8;
-        desc_dc[0] <= lq_dc;
-        desc_ac[0] <= lq_ac;
-      end else begin
-        desc_width[1] <= lq_width;
-        desc_height[1] <= lq_height;
-        desc_tx8[1] <= lq_tx8;
-        desc_dc[1] <= lq_dc;
-        desc_ac[1] <= lq_ac;
-      end
+    desc_width[0] <= desc_pop ? width0_if_pop : width0_if_stay;
+    desc_height[0] <= desc_pop ? height0_if_pop : height0_if_stay;
+    desc_tx8[0] <= desc_pop ? tx80_if_pop : tx80_if_stay;
+    desc_dc[0] <= desc_pop ? dc0_if_pop : dc0_if_stay;
+    desc_ac[0] <= desc_pop ? ac0_if_pop : ac0_if_stay;
+    if (desc_pop ? load1_if_pop : load1_if_stay) begin
+      desc_width[1] <= lq_width;
+      desc_height[1] <= lq_height;
+      desc_tx8[1] <= lq_tx8;
+      desc_dc[1] <= lq_dc;
+      desc_ac[1] <= lq_ac;
     end
   end
 

@@ -76,6 +76,18 @@ foreach net [$block getNets] {
 }
 puts $out "\"supply_layers\": \[[join [lmap layer [dict keys $layers] {quote $layer}] ,]\],"
 
+# supply pins of instances left without a net
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose [quote "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+puts $out "\"loose_supply_pins\": \[[join [lrange $loose 0 20] ,]\],"
+puts $out "\"loose_supply_count\": [llength $loose],"
+
 # scan chains from each scan_in, through at most one buffer at either end
 proc next_stage {net} {
   foreach iterm [$net getITerms] {
@@ -275,6 +287,8 @@ def check(facts, settings, limits):
     expect(wanted_layers <= found_layers, f"grid lacks {sorted(wanted_layers - found_layers)}")
     expect(all(layer_number(layer) <= layer_number(supply_top) for layer in found_layers),
            f"supply wires above {supply_top}: {sorted(found_layers)}")
+    expect(facts["loose_supply_count"] == 0,
+           f"{facts['loose_supply_count']} supply pins without a net: {', '.join(facts['loose_supply_pins'][:5])}")
 
     # Scan
     chains = facts["chains"]
