@@ -10,9 +10,9 @@ the chroma partition. It is one flat hard macro in ASAP7 at 1.06 GHz (943 ps)
 with eight ``fakeram_256x64`` macros. The chip has four encoder cores, each
 with one copy.
 
-The ports, packet formats and arithmetic are specified in the interface
-document (``doc/interface.rst``). This page covers the structure behind them,
-the budgets and the floorplan.
+The ports, packet formats and arithmetic are specified in the Coruh-CPR
+interface document. This page covers the structure behind them, the budgets
+and the floorplan.
 
 Data flow
 ---------
@@ -132,8 +132,9 @@ Reconstruction latency
 ----------------------
 
 The last level of an 8x8 transform block must reach its last reconstructed
-pixel within 40 cycles. Sixteen cycles are spent streaming the 64 pixels out,
-so the column transform must finish by cycle 23.
+pixel within 40 cycles, and the RTL takes exactly 40 (``tx8_latency`` in the
+bench's ``test=latency`` run). Sixteen cycles are spent streaming the 64 pixels
+out, so the column transform must finish by cycle 23.
 
 ========================================== ======
 stage                                      cycles
@@ -145,9 +146,15 @@ round, clamp and write the transpose buffer 1
 issue eight columns, one per cycle         8
 column transform                           5
 round and write the reorder buffer         1
-add and clip in the reorder read, output   17
+register the reorder read                  1
+add and clip, output register, 16 beats    16
 total                                      40
 ========================================== ======
+
+The register after the reorder read was added when placement showed the read
+multiplexer, the add and the clip together 95 ps over the period (the run
+records, r01). It uses the one cycle of margin that the plan had, so any
+further register on this path breaks the bound.
 
 A butterfly rotation with a 12-bit constant and its carry-propagate add does
 not fit one stage at the slow corner outside SLVT. Each rotation therefore
@@ -203,6 +210,21 @@ eight chains by placement order. ``SDFH`` has only an inverted output, so the
 data inverts at each stage. Clock gates sit behind ``cpr_clock_gate``, which
 maps to the kit's ICG with its test enable on ``scan_en``. The SRAMs are not
 scanned.
+
+Size and outline
+----------------
+
+The first synthesis gave 151,850 cells, 2.5 times the planned 60,000. Most of
+the excess was in the two transform passes, which had built a separate
+carry-save tree for each transform type. Sharing one tree per lane brought
+the block to 115,489 cells after synthesis (run r04), of which about 58,000 are
+the transform passes and 18,400 are flip-flops. The requirements ask for about
+50,000 placed cells, so the size is an open item.
+
+The outline follows from the synthesized area. Counting every flop at the size
+of its scan twin, the cells need 16,575 um2 and the eight SRAMs 5,618 um2. At
+53 % utilization and 1.7:1 that gives a core of 266.8 x 157.1 um
+(``flow/outline.tcl``), against 214 x 126 um in the first estimate.
 
 Floorplan
 ---------

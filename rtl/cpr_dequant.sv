@@ -41,9 +41,26 @@ module cpr_dequant (
   logic [12:0] desc_ac [2];
   logic        desc_push;
   logic        desc_pop;
+  logic        pop_pending;
 
   assign desc_push = lq_valid && (desc_count != 2'd2);
   assign lq_next = desc_push;
+
+  // A block's last level only marks its entry for removal, and the queue shifts a cycle later. This keeps
+  // lvl_valid, which arrives late in the cycle, off the enables of the descriptor registers.
+  logic [1:0]  head_width;
+  logic [1:0]  head_height;
+  logic        head_tx8;
+  logic [12:0] head_dc;
+  logic [12:0] head_ac;
+  logic        head_valid;
+
+  assign head_width = pop_pending ? desc_width[1] : desc_width[0];
+  assign head_height = pop_pending ? desc_height[1] : desc_height[0];
+  assign head_tx8 = pop_pending ? desc_tx8[1] : desc_tx8[0];
+  assign head_dc = pop_pending ? desc_dc[1] : desc_dc[0];
+  assign head_ac = pop_pending ? desc_ac[1] : desc_ac[0];
+  assign head_valid = (desc_count - 2'(pop_pending)) != 2'd0;
 
   // position of the next level beat
   logic [3:0] beat;
@@ -59,9 +76,9 @@ module cpr_dequant (
   logic       block_end;
   logic [1:0] beat_type;
 
-  assign last_beat = desc_tx8[0] ? 4'd15 : 4'd3;
-  assign last_x = desc_tx8[0] ? ((4'd1 << desc_width[0]) - 4'd1) : ((4'd2 << desc_width[0]) - 4'd1);
-  assign last_y = desc_tx8[0] ? ((4'd1 << desc_height[0]) - 4'd1) : ((4'd2 << desc_height[0]) - 4'd1);
+  assign last_beat = head_tx8 ? 4'd15 : 4'd3;
+  assign last_x = head_tx8 ? ((4'd1 << head_width) - 4'd1) : ((4'd2 << head_width) - 4'd1);
+  assign last_y = head_tx8 ? ((4'd1 << head_height) - 4'd1) : ((4'd2 << head_height) - 4'd1);
   assign transfer = lvl_valid && lvl_ready;
   assign first_beat = (beat == 4'd0);
   assign tx_end = (beat == last_beat);
@@ -70,17 +87,19 @@ module cpr_dequant (
   assign beat_type = first_beat ? lvl_type : type_held;
 
   logic [1:0] desc_count_next;
-  assign desc_count_next = desc_count + 2'(desc_push) - 2'(desc_pop);
+  assign desc_count_next = desc_count + 2'(desc_push) - 2'(pop_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_count <= '0;
+      pop_pending <= 1'b0;
     end else begin
       desc_count <= desc_count_next;
+      pop_pending <= desc_pop;
     end
   end
 
-  // Both outcomes of a pop are prepared from registers, so lvl_valid only picks one at the end
+  // shift by the pending removal
   logic        load0_if_pop;
   logic        load0_if_stay;
   logic        load1_if_pop;
@@ -113,12 +132,12 @@ module cpr_dequant (
   assign ac0_if_stay = load0_if_stay ? lq_ac : desc_ac[0];
 
   always_ff @(posedge clk) begin
-    desc_width[0] <= desc_pop ? width0_if_pop : width0_if_stay;
-    desc_height[0] <= desc_pop ? height0_if_pop : height0_if_stay;
-    desc_tx8[0] <= desc_pop ? tx80_if_pop : tx80_if_stay;
-    desc_dc[0] <= desc_pop ? dc0_if_pop : dc0_if_stay;
-    desc_ac[0] <= desc_pop ? ac0_if_pop : ac0_if_stay;
-    if (desc_pop ? load1_if_pop : load1_if_stay) begin
+    desc_width[0] <= pop_pending ? width0_if_pop : width0_if_stay;
+    desc_height[0] <= pop_pending ? height0_if_pop : height0_if_stay;
+    desc_tx8[0] <= pop_pending ? tx80_if_pop : tx80_if_stay;
+    desc_dc[0] <= pop_pending ? dc0_if_pop : dc0_if_stay;
+    desc_ac[0] <= pop_pending ? ac0_if_pop : ac0_if_stay;
+    if (pop_pending ? load1_if_pop : load1_if_stay) begin
       desc_width[1] <= lq_width;
       desc_height[1] <= lq_height;
       desc_tx8[1] <= lq_tx8;
@@ -161,10 +180,10 @@ module cpr_dequant (
   logic       allocate;
 
   assign allocate = transfer && first_beat;
-  assign tb_free_next = tb_free - (allocate ? (desc_tx8[0] ? 3'd2 : 3'd1) : 3'd0)
+  assign tb_free_next = tb_free - (allocate ? (head_tx8 ? 3'd2 : 3'd1) : 3'd0)
                       + (tb_release ? (tb_release_tx8 ? 3'd2 : 3'd1) : 3'd0);
   assign beat_next = (transfer && tx_end) ? 4'd0 : (transfer ? beat + 4'd1 : beat);
-  assign next_tx8 = (desc_pop || desc_count == 2'd0) ? ((desc_count == 2'd2) ? desc_tx8[1] : lq_tx8) : desc_tx8[0];
+  assign next_tx8 = desc_pop ? ((desc_count == 2'd2) ? desc_tx8[1] : lq_tx8) : (head_valid ? head_tx8 : lq_tx8);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,8 +193,8 @@ module cpr_dequant (
     end else begin
       tb_free <= tb_free_next;
       if (allocate)
-        slot <= slot + (desc_tx8[0] ? 2'd2 : 2'd1);
-      lvl_ready <= (desc_count_next != 2'd0)
+        slot <= slot + (head_tx8 ? 2'd2 : 2'd1);
+      lvl_ready <= (desc_count_next - 2'(desc_pop) != 2'd0)
                 && (beat_next != 4'd0 || tb_free_next >= (next_tx8 ? 3'd2 : 3'd1));
     end
   end
@@ -207,11 +226,11 @@ module cpr_dequant (
   // Loaded every cycle and qualified by input_valid, so lvl_valid reaches only the control registers
   always_ff @(posedge clk) begin
     input_levels <= lvl_data;
-    input_dc_q <= first_beat ? desc_dc[0] : desc_ac[0];
-    input_ac_q <= desc_ac[0];
+    input_dc_q <= first_beat ? head_dc : head_ac;
+    input_ac_q <= head_ac;
     input_beat <= beat;
     input_slot <= first_beat ? slot : tx_slot;
-    input_tx8 <= desc_tx8[0];
+    input_tx8 <= head_tx8;
     input_row_adst <= beat_type[0];
     input_tag <= {beat_type[1], tx_x == last_x, tx_y == last_y, tx_x == last_x && tx_y == last_y};
   end
