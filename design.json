@@ -51,7 +51,8 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=reset",
-      "+test=withhold"
+      "+test=withhold",
+      "+test=drain"
     ]
   },
   "spec": "doc/plan.rst",

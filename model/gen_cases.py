@@ -401,6 +401,17 @@ def case_withhold():
     return builder.finish()
 
 
+def case_drain():
+    # The bench sends each packet only once the previous block has left, so the buffer drains completely
+    # between blocks. The group counts leave the free list full with its write index at 25 and then 30 before
+    # each later 64x64 block, which then needs every segment.
+    builder = CaseBuilder(112)
+    builder.config(random_table(builder.rng))
+    for width, height in ((64, 64), (32, 32), (16, 32), (8, 8), (64, 64), (16, 16), (8, 8), (64, 64)):
+        add_block(builder, width, height, builder.rng.randrange(2))
+    return builder.finish()
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -413,6 +424,7 @@ CASES = {
     "reset_a": case_reset_a,
     "reset_b": case_reset_b,
     "withhold": case_withhold,
+    "drain": case_drain,
 }
 
 

@@ -810,7 +810,7 @@ module cpr_tb;
     withhold    = test_name == "withhold";
     traffic     = test_name == "backpressure";
     source_mode = test_name == "source";
-    paced       = test_name == "latency";
+    paced       = test_name inside {"latency", "drain"};
     no_stall    = test_name == "b2b8";
 
     load_case(test_name == "reset" ? "reset_a" : test_name);
