@@ -13,14 +13,21 @@ run   RTL        stage reached    WNS (ps)  TNS (ps)  hold    overflow    DRC   
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 r01   before     global placement -217.7    -433,344  -8.4    not read          21,029     151,850
       0f25e42
-r02   e661bff    global placement -69.9     -7,850                              16,583     115,909
-      + part of
+r02   e661bff +  global placement -69.9     -7,850            0.195             16,583     115,909
+      part of
       2964087
-r03   2964087    global placement see r03.rst
+r03   2964087    global placement -68.8     -10,807           0.194             16,575     115,547
+r04   5e75927    global placement -119.1    -12,913           0.194             16,565     115,489
+r05   c8d9002    global placement -125.9    -5,631            0.194             16,702     116,687
+r05   c8d9002    detailed         -36.1     -2,352                              16,748     119,798
+                 placement
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
-Records: ``r01.rst``, ``r02.rst``, ``r03.rst``. The layout picture
+The overflow is the global placer's final routing overflow, and the cells of
+the last row are the placed cells other than fill.
+
+Records: ``r01.rst`` to ``r05.rst``. The layout picture
 ``placed.png`` is made by ``scripts/picture.tcl`` and ``scripts/picture.py``
-from a placed database. It colors the flip-flops by unit (the combinational
+from a placed database, here r05 after detailed placement. It colors the flip-flops by unit (the combinational
 cells lose their unit names in flat synthesis and are grey) and the SRAMs
 dark grey.

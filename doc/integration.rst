@@ -1,0 +1,78 @@
+Integration notes
+=================
+
+Coruh-CPR is delivered as one hard macro for each encoder core. This page is
+for the chip team that places it next to motion compensation, the transform
+and quantization partition and the east-edge consumers.
+
+Placement and pins
+------------------
+
+The macro is a rectangle of about 1.7:1, wide, with its eight SRAMs against the
+south edge. The outline follows the synthesized area at 53 % utilization. The
+last placed build gave a core of 266.8 x 157.1 um inside a die margin of
+1.08 um on each side.
+
+============ ============================================ =======================
+edge         ports                                        neighbor
+============ ============================================ =======================
+west         ``pd_*``, ``src_*``; ``clk``, ``rst_n`` and  motion compensation,
+             the scan ports at the southern end            core clock spine
+north        ``res_*`` on the western half, ``lvl_*`` on  transform and
+             the eastern half                              quantization partition
+east         ``rec_*``, ``nbr_*``, ``wt_*``               frame store, intra
+                                                           predictor, chroma
+============ ============================================ =======================
+
+Signal pins are on M4 (east and west) and M5 (north and south). Signals inside
+the macro route on M2 to M7, so the chip may route over it on M8 and M9 only.
+The supply pins ``VDD`` and ``VSS`` are straps on M8 and M9, which the chip's
+grid lands on directly.
+
+Clock and reset
+---------------
+
+``clk`` enters at the south-west corner, where the core's spine should deliver
+it. The macro's own tree is not built yet, so its insertion delay is not known.
+The target is at most 350 ps with at most 80 ps of skew.
+
+``rst_n`` is synchronous and active low. It must reach motion compensation's
+prediction and source senders, the transform partition and the east-edge
+consumers in the same cycle as the macro, because each of them drops its own
+beats in flight at reset (the interface document, section Reset).
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the macro's registers, at the
+slow corner with 5 % derates. The neighbor's side of each path gets the
+remainder of the 943 ps period.
+
+============================== ============================
+ports                          delay outside the macro
+============================== ============================
+``pd_*``, ``src_*`` inputs     425 ps
+``lvl_*`` inputs               470 ps
+``res_*`` outputs              470 ps
+``rec_*``, ``nbr_*``, ``wt_*`` 380 ps
+``rst_n``                      425 ps
+``scan_en``                    0 ps (static in function)
+============================== ============================
+
+The transform partition must return each transform block's levels within 384
+cycles of its last residual beat to keep the full rate. Slower returns only
+slow the stream.
+
+Test
+----
+
+``scan_en`` high shifts eight chains from ``scan_in`` to ``scan_out`` at
+200 MHz and opens every clock gate. Each stage inverts the data. The SRAMs are
+not scanned.
+
+Views
+-----
+
+The abstract, the timing models at SS and FF, the netlist and the GDS come from
+a routed database, which does not exist yet. Until then only the RTL and the
+constraints can be taken.

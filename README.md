@@ -10,6 +10,12 @@ eight `fakeram_256x64` SRAMs.
 
 ![placed layout](runs/placed.png)
 
+The picture shows run r05 after detailed placement: the eight SRAMs (dark
+grey) in a 4 x 2 array on the south edge with two pin channels, and the
+flip-flops colored by unit (ingress blue, buffer brown, forward path cyan and
+green, level path purple, row transform red, column transform pink,
+reconstruction path orange and olive). Combinational cells are grey.
+
 The specification is in `doc/plan.rst` and the port contract in
 `doc/interface.rst`. Design review results are in `doc/design_review.rst`.
 
@@ -20,14 +26,15 @@ signed off yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, `block64_cycles` | at most 1,024 | 1,024 | bench `test=workload` |
-| `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | bench `test=workload` |
-| 8x8 latency, `tx8_latency` | at most 40 cycles | 39 | bench `test=latency` |
-| period at SS | 943 ps | see `runs/README.rst` | placement |
-| clock insertion, skew | 350 ps, 80 ps | not built yet | |
+| sustained rate, `block64_cycles` | at most 1,024 | 1,024 | bench `test=workload`, commit 0875378 |
+| `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | bench `test=workload`, commit 0875378 |
+| 8x8 latency, `tx8_latency` | at most 40 cycles | 40 | bench `test=latency`, commit 0875378 |
+| period at SS, placed (ideal clock) | 943 ps, WNS at least -47 ps at this stage | WNS -36.1 ps, TNS -2,352 ps | r05, detailed placement |
+| clock insertion, skew | at most 350 ps, 80 ps | no tree built yet | |
 | SLVT share, RVT share | at most 25 %, at least 30 % | not measured yet | |
 | static IR drop | 2 % per rail | not measured yet | |
-| placed cells | about 50,000 | see `runs/README.rst` | synthesis |
+| placed cells | about 50,000 | 119,798 (116,687 after synthesis) | r05 |
+| utilization | 53 % at start | 53.1 %, core 267.57 x 157.41 um | r05 |
 
 The 128-bit prediction port carries exactly four pixels a beat, and the in-band
 header of each packet takes one more beat. A 64x64 block therefore needs at
@@ -53,4 +60,19 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the
 
 ## Status
 
-Open items are listed in `signoff/pending`.
+The design is not signed off. It has been synthesized and placed at full size
+(run r05), and the bench, its mutants and the early constraint check pass. No
+clock tree, routing, GDS or whole `signoff run` exists yet, so every layout,
+timing and deck check of the sign-off command is open. Open items are listed
+in `signoff/pending`, among them:
+
+- The block is about 120,000 placed cells against the requirements' 50,000.
+  The two transform passes take about 58,000, the flip-flops 18,400.
+- The `LANES` parameter of the plan is not built. The pixel lanes are fixed at
+  4, the only count that meets the rate and the 8x8 latency.
+- The 8x8 latency is 40 cycles, exactly at its bound.
+- CI takes about 35 minutes, above its 20-minute aim, because synthesis and
+  placement of the full block alone take about 30.
+
+Flat timing across a hierarchy does not apply: the block is one flat level.
+The RTL is not frozen yet.
