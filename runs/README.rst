@@ -21,12 +21,14 @@ r04   5e75927    global placement -119.1    -12,913           0.194             
 r05   c8d9002    global placement -125.9    -5,631            0.194             16,702     116,687
 r05   c8d9002    detailed         -36.1     -2,352                              16,748     119,798
                  placement
+r06   c8d9002    clock tree,      -108.9    -2,059    -287.2                                         133,847
+                 stock settings
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, and the cells of
 the last row are the placed cells other than fill.
 
-Records: ``r01.rst`` to ``r05.rst``. The layout picture
+Records: ``r01.rst`` to ``r06.rst``. Before r06 the clock is ideal; r06 reads it propagated. The layout picture
 ``placed.png`` is made by ``scripts/picture.tcl`` and ``scripts/picture.py``
 from a placed database, here r05 after detailed placement. It colors the flip-flops by unit (the combinational
 cells lose their unit names in flat synthesis and are grey) and the SRAMs

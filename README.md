@@ -30,7 +30,7 @@ signed off yet.
 | `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | bench `test=workload`, commit 0875378 |
 | 8x8 latency, `tx8_latency` | at most 40 cycles | 40 | bench `test=latency`, commit 0875378 |
 | period at SS, placed (ideal clock) | 943 ps, WNS at least -47 ps at this stage | WNS -36.1 ps, TNS -2,352 ps | r05, detailed placement |
-| clock insertion, skew | at most 350 ps, 80 ps | no tree built yet | |
+| clock insertion, skew | at most 350 ps, 80 ps | 158 to 312 ps, spread 153 ps (stock tree, not the planned one) | r06, placement parasitics |
 | SLVT share, RVT share | at most 25 %, at least 30 % | not measured yet | |
 | static IR drop | 2 % per rail | not measured yet | |
 | placed cells | about 50,000 | 119,798 (116,687 after synthesis) | r05 |
@@ -61,18 +61,20 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the
 ## Status
 
 The design is not signed off. It has been synthesized and placed at full size
-(run r05), and the bench, its mutants and the early constraint check pass. No
-clock tree, routing, GDS or whole `signoff run` exists yet, so every layout,
-timing and deck check of the sign-off command is open. Open items are listed
-in `signoff/pending`, among them:
+(run r05), and the bench, its mutants and the early constraint check pass. Only
+a first stock clock tree exists (run r06), with no routing, GDS or whole
+`signoff run`, so every layout, timing and deck check of the sign-off command
+is open. Open items are listed in `signoff/pending`, among them:
 
 - The block is about 120,000 placed cells against the requirements' 50,000.
   The two transform passes take about 58,000, the flip-flops 18,400.
 - The `LANES` parameter of the plan is not built. The pixel lanes are fixed at
   4, the only count that meets the rate and the 8x8 latency.
 - The 8x8 latency is 40 cycles, exactly at its bound.
-- CI takes about 35 minutes, above its 20-minute aim, because synthesis and
+- CI takes about 37 minutes on a clean checkout, above its 20-minute aim, because synthesis and
   placement of the full block alone take about 30.
+- The stock clock tree spreads the registers' arrivals over 153 ps, twice the
+  80 ps target, and needs the planned trunk (run r06).
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The RTL is not frozen yet.
