@@ -41,14 +41,17 @@ unit                function
 ``cpr_itx_row``     row pass of the 4- and 8-point DCT and ADST, transpose buffer
 ``cpr_itx_col``     column pass, reorder buffer
 ``cpr_recon``       prediction FIFO, add and clip, reconstructed and neighbor outputs
+``cpr_itx_1d``      1-D transform datapath shared by both passes
+``cpr_relay``       register stage with a skid entry (input, output and weight relay)
 ``cpr_clock_gate``  wrapper of the kit's integrated clock gate
 =================== ===================================================================
 
-Every stage moves one quad (four pixels) per cycle. The parameter ``LANES`` on
-``cpr`` sets the pixel lanes of the mask, blend, subtract and dequantize
-stages. It is 4. With 2 or 3 lanes a quad takes two cycles in those stages, so
-a 64x64 block takes 2,048 cycles and the 8x8 latency grows past its bound.
-Only 4 lanes meets the targets, and only 4 is built and tested.
+Every stage moves one quad (four pixels) per cycle. The mask, blend, subtract
+and dequantize stages have four pixel lanes. The requirements allow 2 to 4,
+but with 2 or 3 lanes a quad takes two cycles in those stages, so a 64x64 block
+takes 2,048 cycles and the 8x8 latency grows past its bound. The lanes are
+therefore fixed at 4, and the ``LANES`` parameter of the first plan is not
+built.
 
 Descriptors
 -----------
@@ -57,8 +60,9 @@ The parser writes one descriptor for every block header: the block's width and
 height codes, transform size, polarity and the dequantizer pair of its segment
 as the table holds it at that moment. Three readers take descriptors in order:
 the forward reader, the reconstruction reader and the level path. An entry is
-freed when all three have passed it. The level path copies each descriptor into
-a two-entry queue of its own when it starts the block.
+freed when all three have passed it. The level path copies descriptors into a
+two-entry queue of its own as soon as it has room, so a block's quantizers are
+at hand before its first level arrives.
 
 The queue has 64 entries. Back-to-back 8x8 blocks arrive every 17 cycles, and a
 block holds its descriptor from its header until its last level has been
@@ -136,20 +140,20 @@ pixel within 40 cycles, and the RTL takes exactly 40 (``tx8_latency`` in the
 bench's ``test=latency`` run). Sixteen cycles are spent streaming the 64 pixels
 out, so the column transform must finish by cycle 23.
 
-========================================== ======
-stage                                      cycles
-========================================== ======
-level input register                       1
-dequantize                                 2
-row transform of the last row              5
+=========================================== ======
+stage                                       cycles
+=========================================== ======
+level input register                        1
+dequantize                                  2
+row transform of the last row               5
 round, clamp and write the transpose buffer 1
-issue eight columns, one per cycle         8
-column transform                           5
-round and write the reorder buffer         1
-register the reorder read                  1
-add and clip, output register, 16 beats    16
-total                                      40
-========================================== ======
+issue eight columns, one per cycle          8
+column transform                            5
+round and write the reorder buffer          1
+register the reorder read                   1
+add and clip, output register, 16 beats     16
+total                                       40
+=========================================== ======
 
 The register after the reorder read was added when placement showed the read
 multiplexer, the add and the clip together 95 ps over the period (the run
@@ -217,14 +221,15 @@ Size and outline
 The first synthesis gave 151,850 cells, 2.5 times the planned 60,000. Most of
 the excess was in the two transform passes, which had built a separate
 carry-save tree for each transform type. Sharing one tree per lane brought
-the block to 115,489 cells after synthesis (run r04), of which about 58,000 are
-the transform passes and 18,400 are flip-flops. The requirements ask for about
-50,000 placed cells, so the size is an open item.
+the block to 116,687 cells after synthesis and 119,798 after placement (run
+r05), of which about 58,000 are the transform passes and 18,400 are
+flip-flops. The requirements ask for about 50,000 placed cells, so the size is
+an open item.
 
 The outline follows from the synthesized area. Counting every flop at the size
-of its scan twin, the cells need 16,575 um2 and the eight SRAMs 5,618 um2. At
-53 % utilization and 1.7:1 that gives a core of 266.8 x 157.1 um
-(``flow/outline.tcl``), against 214 x 126 um in the first estimate.
+of its scan twin, the cells need 16,702 um2 and the eight SRAMs 5,618 um2. At
+53 % utilization and 1.7:1 that gives a core of 267.6 x 157.4 um
+(``flow/outline.tcl``, run r05), against 214 x 126 um in the first estimate.
 
 Floorplan
 ---------
@@ -252,7 +257,9 @@ band and north-east, and the reconstruction path the east region. Residual
 pins sit on the western half of the north edge and level pins on its eastern
 half. The weights cross the block from west to east through a relay of two
 register stages. ``clk``, ``rst_n`` and the scan ports sit on the west edge at
-its southern end. Every port meets a flip-flop through at most one buffer.
+its southern end. Input data reaches its register through at most the one
+multiplexer of a skid stage, valid inputs reach only control registers, and
+every output leaves from a register.
 
 Signals route on M2 to M7. M8 and M9 carry the chip's power and the block's
 supply pins. The grid has M1 and M2 rails and M5, M6 and M7 straps below them,
@@ -262,8 +269,11 @@ than elsewhere. The static IR drop is taken with feed points spaced along the
 M9 straps as the chip's grid feeds them.
 
 The clock enters at the south-west corner and must reach the far east and
-north with at most 350 ps of insertion and 80 ps of skew. The SRAM clock pins
-are taken off the macro tree and hung on the register tree.
+north with at most 350 ps of insertion and 80 ps of skew. The plan is a
+buffered trunk from the pin toward the middle of the sinks, with the tree built
+below it and the SRAM clock pins taken off the macro tree and hung on the
+register tree. The first tree (run r06) is the flow's stock one without these
+measures: it reached 312 ps of insertion but spread the registers over 153 ps.
 
 Timing
 ------
