@@ -48,7 +48,7 @@ early:
 FUNCTION_THREADS ?= 4
 
 signoff-function:
-	signoff run signoff/cpr.toml --only lock,design,bench,mutants --out build/signoff/cpr-function -j $(FUNCTION_THREADS)
+	signoff run signoff/cpr.toml --only lock,design,bench,coverage,mutants --out build/signoff/cpr-function -j $(FUNCTION_THREADS)
 
 # The function checks run beside the flow; every part runs, and any failure fails the whole
 ci:

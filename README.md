@@ -43,8 +43,8 @@ that interval less the header beat.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's lock, design and
-bench checks, synthesis and placement through global placement, the sign-off
+The test command is `make ci`. It runs the sign-off command's lock, design,
+bench, coverage and mutant checks, synthesis and placement through global placement, the sign-off
 command's early constraint check on the placed database, and
 `scripts/check_floorplan.py`, which holds the placed design to the floorplan
 and scan targets. `.ci/run` installs what it needs and calls it.
@@ -61,7 +61,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the
 ## Status
 
 The design is not signed off. It has been synthesized and placed at full size
-(run r05), and the bench, its mutants and the early constraint check pass. Only
+(run r05), and the bench, its coverage (100 % of lines and branches), its
+mutants and the early constraint check pass. Only
 a first stock clock tree exists (run r06), with no routing, GDS or whole
 `signoff run`, so every layout, timing and deck check of the sign-off command
 is open. Open items are listed in `signoff/pending`, among them:
