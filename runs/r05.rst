@@ -35,8 +35,13 @@ value still depends on whether this cycle's beat is taken, and ``rst_n``,
 which has a 425 ps budget and reaches every control register across the
 block. WNS is within the 47 ps (5 % of the period) that this stage allows.
 
-Both are next. ``lvl_ready`` can be prepared for both outcomes of the transfer
-and selected late, as the descriptor registers are. The reset needs a
+Both are next. A trial that prepared ``lvl_ready`` for both outcomes of the
+transfer and let ``lvl_valid`` select late passed the bench, coverage and
+mutants and took that path off the list, but the same flow then read WNS
+-58.1 ps after detailed placement (reset paths into the column transform
+-58.1 ps, row transform -53.8 ps), with the other paths moved by up to 30 ps by
+placement alone. It is not kept: placement noise of that size swamps the gain,
+and this record stays reproducible from c8d9002. The reset needs a
 pipeline register inside the block, with the port-facing valid and ready
 registers still cleared by the raw ``rst_n`` so that no port shows a transfer
 in the cycle after a reset edge. No clock tree was built in this run.
