@@ -17,7 +17,7 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_SYNTH)'
 ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-timing detail-place cts route ci check-floorplan early signoff-function clean-flow
+.PHONY: synth floorplan place place-timing detail-place cts route final ci check-floorplan early signoff-function clean-flow
 
 synth:
 	$(ORFS_SYNTH) synth
@@ -37,6 +37,14 @@ cts: synth
 
 route: synth
 	$(ORFS) CORNERS='slow fast' route
+
+# Fill, final database, extraction and GDS
+final: synth
+	$(ORFS) CORNERS='slow fast' finish
+
+# One flow step alone, from the saved database of the step before it (make step-5_1_grt)
+step-%:
+	$(ORFS) CORNERS='slow fast' do-$*
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(PLACED)

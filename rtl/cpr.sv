@@ -50,6 +50,33 @@ module cpr (
   // Chains are stitched in the layout; packets are framed by their headers
   assign scan_out = '0;
 
+  // Reset pipeline
+  // The units take a registered copy of rst_n, so the reset fan-out starts from a register.
+  // The port handshakes are closed from the first edge with rst_n low until the edge after
+  // the units have taken their reset, as the interface specification requires.
+  logic         rst_q;
+  logic         port_open;
+  logic         pd_ready_reg;
+  logic         src_ready_reg;
+  logic         lvl_ready_reg;
+  logic         res_valid_reg;
+  logic         wt_valid_reg;
+  logic         rec_valid_reg;
+  logic         nbr_valid_reg;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+    port_open <= rst_n & rst_q;
+  end
+
+  assign pd_ready = pd_ready_reg & port_open;
+  assign src_ready = src_ready_reg & port_open;
+  assign lvl_ready = lvl_ready_reg & port_open;
+  assign res_valid = res_valid_reg & port_open;
+  assign wt_valid = wt_valid_reg & port_open;
+  assign rec_valid = rec_valid_reg & port_open;
+  assign nbr_valid = nbr_valid_reg & port_open;
+
   logic         unused_inputs;
   assign unused_inputs = ^{scan_in, pd_last, lvl_last};
 
@@ -82,13 +109,13 @@ module cpr (
 
   cpr_ingress u_ingress (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .scan_en,
     .pd_valid,
-    .pd_ready,
+    .pd_ready(pd_ready_reg),
     .pd_data,
     .src_valid,
-    .src_ready,
+    .src_ready(src_ready_reg),
     .src_data,
     .sq_valid,
     .sq_data,
@@ -136,7 +163,7 @@ module cpr (
     .PRED_DEPTH(PRED_DEPTH)
   ) u_pbuf (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .scan_en,
     .wb_valid,
     .wb_pred,
@@ -182,7 +209,7 @@ module cpr (
     .TAG_WIDTH(2)
   ) u_fwd_mask (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .in_valid(fo_valid),
     .in_p0(fo_p0),
     .in_p1(fo_p1),
@@ -199,7 +226,7 @@ module cpr (
     .TAG_WIDTH(2)
   ) u_fwd_blend (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .in_valid(fwd_mask_valid),
     .in_diff(fwd_mask_diff),
     .in_p1(fwd_mask_p1),
@@ -216,7 +243,7 @@ module cpr (
     .FWD_DEPTH(FWD_DEPTH)
   ) u_fwd (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .scan_en,
     .bq_valid(fwd_blend_valid),
     .bq_pred(fwd_blend_pred),
@@ -227,11 +254,11 @@ module cpr (
     .sq_valid,
     .sq_data,
     .sq_take,
-    .res_valid,
+    .res_valid(res_valid_reg),
     .res_ready,
     .res_data,
     .res_last,
-    .wt_valid,
+    .wt_valid(wt_valid_reg),
     .wt_ready,
     .wt_data,
     .wt_last
@@ -252,7 +279,7 @@ module cpr (
     .TAG_WIDTH(1)
   ) u_rec_mask (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .in_valid(ro_valid),
     .in_p0(ro_p0),
     .in_p1(ro_p1),
@@ -269,7 +296,7 @@ module cpr (
     .TAG_WIDTH(1)
   ) u_rec_blend (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .in_valid(rec_mask_valid),
     .in_diff(rec_mask_diff),
     .in_p1(rec_mask_p1),
@@ -294,9 +321,9 @@ module cpr (
 
   cpr_dequant u_dequant (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .lvl_valid,
-    .lvl_ready,
+    .lvl_ready(lvl_ready_reg),
     .lvl_data,
     .lvl_type,
     .lq_valid,
@@ -326,7 +353,7 @@ module cpr (
 
   cpr_itx_row u_itx_row (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .scan_en,
     .dq_valid,
     .dq_data,
@@ -354,7 +381,7 @@ module cpr (
 
   cpr_itx_col u_itx_col (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .scan_en,
     .tb_done,
     .tb_info,
@@ -376,7 +403,7 @@ module cpr (
   // Add, clip, reconstructed and neighbor outputs
   cpr_recon u_recon (
     .clk,
-    .rst_n,
+    .rst_n(rst_q),
     .scan_en,
     .rp_valid,
     .rp_data,
@@ -389,11 +416,11 @@ module cpr (
     .rb_read_quad,
     .rb_release,
     .rb_release_tx8,
-    .rec_valid,
+    .rec_valid(rec_valid_reg),
     .rec_ready,
     .rec_data,
     .rec_last,
-    .nbr_valid,
+    .nbr_valid(nbr_valid_reg),
     .nbr_ready,
     .nbr_data,
     .nbr_row,
