@@ -17,7 +17,7 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_SYNTH)'
 ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-timing detail-place cts route final ci check-floorplan early signoff-function clean-flow
+.PHONY: synth floorplan place place-timing detail-place cts route final signoff signoff-command signoff-own signoff-selftest ci check-floorplan early signoff-function clean-flow
 
 synth:
 	$(ORFS_SYNTH) synth
@@ -51,6 +51,41 @@ check-floorplan:
 
 early:
 	signoff run signoff/cpr.toml --early $(PLACED) --out build/signoff/cpr-early -j $(THREADS)
+
+# Sign-off of the routed block: the signoff command, then our own checks. Every part runs,
+# and any failure fails the whole.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS = scan reset clock vt utilization
+
+signoff: final
+	@status=0; \
+	$(MAKE) signoff-command || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+signoff-command:
+	signoff run signoff/cpr.toml --out build/signoff/cpr -j $(SIGNOFF_THREADS)
+
+signoff-own:
+	@mkdir -p build/own; status=0; \
+	for check in $(OWN_CHECKS); do \
+	  case $$check in \
+	    scan) command="python3 scripts/scan_shift.py $(RESULTS)/6_final.v";; \
+	    reset) command="python3 scripts/reset_xcheck.py";; \
+	    *) command="python3 scripts/own_metric.py $$check --db $(RESULTS)/6_final.odb";; \
+	  esac; \
+	  if $$command > build/own/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  tail -n 12 build/own/$$check.log; echo "$$result  $$check"; \
+	done; \
+	exit $$status
+
+# Each own check on its bad inputs; passes only when every one of them is caught
+signoff-selftest:
+	@status=0; \
+	python3 scripts/scan_shift.py --self-test || status=1; \
+	python3 scripts/reset_xcheck.py --self-test || status=1; \
+	python3 scripts/own_metric.py --self-test --db $(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # Function checks use four cores, so they can run beside an eight-core flow
 FUNCTION_THREADS ?= 4

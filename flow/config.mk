@@ -64,3 +64,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CPR_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CPR_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The tree is SLVT, since it must reach the far corner from the south-west pin within the
+# insertion budget; it is about 3 % of the cells. The clock gates sit on a tree of their own
+# (the macro tree), clustered tightly so that its leaf wires stay short.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 20
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(CPR_FLOW)/final.tcl

@@ -1,3 +1,5 @@
+source $::env(CPR_FLOW)/clock_tree.tcl
+
 # Port budgets again, now against the built tree, then setup and hold repair
 set ::clock_tree_built 1
 source $::env(CPR_SDC)

@@ -476,7 +476,8 @@ def compare(reference, candidate):
         for common in sorted(left_files & right_files):
             if not filecmp.cmp(os.path.join(left, common), os.path.join(right, common), shallow=False):
                 problems.append("%s/%s differs" % (name, common))
-    extra_folders = set(os.listdir(reference)) - set(CASES) if os.path.isdir(reference) else set()
+    # Hand-written inputs of the own sign-off scripts live beside the vectors
+    extra_folders = set(os.listdir(reference)) - set(CASES) - {"own"} if os.path.isdir(reference) else set()
     for folder in sorted(extra_folders):
         problems.append("%s is not a generated case" % folder)
     return problems

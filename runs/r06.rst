@@ -31,3 +31,15 @@ buffers sit on scan paths, because the flow leaves ``scan_en`` free so that
 shift-mode hold gets repaired; with a spread this large, adjacent chain flops
 miss hold by up to about 290 ps. The planned trunk and the SRAM and clock-gate
 handling are the next step, and the hold count should be read again after it.
+
+Correction
+----------
+
+The figures above were read with the clock nets' wires left out. The script
+estimated parasitics before it set the clock propagated, and OpenROAD then
+skips the clock nets, so latency, skew and slack were all wrong. Read again
+with ``scripts/own_metric.py clock`` on the same database, the registers and
+SRAM clock pins lie between 435.0 and 485.3 ps (mean 457.0), a skew of
+50.3 ps, so this tree is 135 ps over the insertion target and within the skew
+target. The hold buffer count is the flow's own and stands. Slack was not read
+again. Run r08 follows this up.

@@ -6,6 +6,35 @@ synth = "build/flow/results/asap7/cpr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/cpr/base/6_final.odb"
 gds = "build/flow/results/asap7/cpr/base/6_final.gds"
 
+# Power and IR drop, with the workload run's activity at TT
+# Feed points from scripts/power_sources.tcl: one on each M9 strap at each bump row of the
+# chip's grid, 50 um apart (generated; run it again if the grid or the outline changes)
+[power]
+sources.VDD = [
+  ["M9", 267.480, 25.0], ["M9", 267.480, 75.0], ["M9", 267.480, 125.0], ["M9", 245.880, 25.0],
+  ["M9", 245.880, 75.0], ["M9", 245.880, 125.0], ["M9", 224.280, 25.0], ["M9", 224.280, 75.0],
+  ["M9", 224.280, 125.0], ["M9", 202.680, 25.0], ["M9", 202.680, 75.0], ["M9", 202.680, 125.0],
+  ["M9", 181.080, 25.0], ["M9", 181.080, 75.0], ["M9", 181.080, 125.0], ["M9", 159.480, 25.0],
+  ["M9", 159.480, 75.0], ["M9", 159.480, 125.0], ["M9", 137.880, 25.0], ["M9", 137.880, 75.0],
+  ["M9", 137.880, 125.0], ["M9", 116.280, 25.0], ["M9", 116.280, 75.0], ["M9", 116.280, 125.0],
+  ["M9", 94.680, 25.0], ["M9", 94.680, 75.0], ["M9", 94.680, 125.0], ["M9", 73.080, 25.0],
+  ["M9", 73.080, 75.0], ["M9", 73.080, 125.0], ["M9", 51.480, 25.0], ["M9", 51.480, 75.0],
+  ["M9", 51.480, 125.0], ["M9", 29.880, 25.0], ["M9", 29.880, 75.0], ["M9", 29.880, 125.0],
+  ["M9", 8.280, 25.0], ["M9", 8.280, 75.0], ["M9", 8.280, 125.0],
+]
+sources.VSS = [
+  ["M9", 264.280, 25.0], ["M9", 264.280, 75.0], ["M9", 264.280, 125.0], ["M9", 242.680, 25.0],
+  ["M9", 242.680, 75.0], ["M9", 242.680, 125.0], ["M9", 221.080, 25.0], ["M9", 221.080, 75.0],
+  ["M9", 221.080, 125.0], ["M9", 199.480, 25.0], ["M9", 199.480, 75.0], ["M9", 199.480, 125.0],
+  ["M9", 177.880, 25.0], ["M9", 177.880, 75.0], ["M9", 177.880, 125.0], ["M9", 156.280, 25.0],
+  ["M9", 156.280, 75.0], ["M9", 156.280, 125.0], ["M9", 134.680, 25.0], ["M9", 134.680, 75.0],
+  ["M9", 134.680, 125.0], ["M9", 113.080, 25.0], ["M9", 113.080, 75.0], ["M9", 113.080, 125.0],
+  ["M9", 91.480, 25.0], ["M9", 91.480, 75.0], ["M9", 91.480, 125.0], ["M9", 69.880, 25.0],
+  ["M9", 69.880, 75.0], ["M9", 69.880, 125.0], ["M9", 48.280, 25.0], ["M9", 48.280, 75.0],
+  ["M9", 48.280, 125.0], ["M9", 26.680, 25.0], ["M9", 26.680, 75.0], ["M9", 26.680, 125.0],
+  ["M9", 5.080, 25.0], ["M9", 5.080, 75.0], ["M9", 5.080, 125.0],
+]
+
 [[mode]]
 name = "func"
 sdc = ["flow/cpr_func.sdc"]
