@@ -32,15 +32,20 @@ place: synth
 detail-place: synth
 	$(ORFS) place
 
-cts: synth
+# Each stage builds on the one before, with its own corners and threads, so that a clean
+# build repeats the recorded runs
+cts: detail-place
 	$(ORFS) CORNERS='slow fast' cts
 
-route: synth
-	$(ORFS) CORNERS='slow fast' route
+# Routing takes most of the run, so it gets twelve threads
+ROUTE_THREADS ?= 12
+
+route: cts
+	$(ORFS) CORNERS='slow fast' NUM_CORES=$(ROUTE_THREADS) route
 
 # Fill, final database, extraction and GDS
-final: synth
-	$(ORFS) CORNERS='slow fast' finish
+final: route
+	$(ORFS) CORNERS='slow fast' NUM_CORES=$(ROUTE_THREADS) finish
 
 # One flow step alone, from the saved database of the step before it (make step-5_1_grt)
 step-%:

@@ -10,8 +10,8 @@ Placement and pins
 
 The macro is a rectangle of about 1.7:1, wide, with its eight SRAMs against the
 south edge. The outline follows the synthesized area at 53 % utilization. The
-last placed build gave a core of 266.8 x 157.1 um inside a die margin of
-1.08 um on each side.
+frozen RTL gives a core of 267.19 x 157.41 um inside a die margin of 1.08 um on
+each side (run r09).
 
 ============ ============================================ =======================
 edge         ports                                        neighbor
@@ -33,13 +33,18 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the south-west corner, where the core's spine should deliver
-it. The macro's own tree is not built yet, so its insertion delay is not known.
-The target is at most 350 ps with at most 80 ps of skew.
+it, and drives one BUFx24 at the pin. After the tree and its repair the
+registers and SRAM clock pins are clocked 343 to 393 ps after the pin at SS
+with placement wires (run r09), against a target of at most 350 ps with at
+most 80 ps of skew. The chip's spine should allow for about 360 ps, the mean.
 
-``rst_n`` is synchronous and active low. It must reach motion compensation's
-prediction and source senders, the transform partition and the east-edge
-consumers in the same cycle as the macro, because each of them drops its own
-beats in flight at reset (the interface document, section Reset).
+``rst_n`` is synchronous and active low. The macro registers it once before
+its units see it, and its valid and ready outputs are held low from the first
+edge with ``rst_n`` low until one cycle after ``rst_n`` returns high. It must
+reach motion compensation's prediction and source senders, the transform
+partition and the east-edge consumers in the same cycle as the macro, because
+each of them drops its own beats in flight at reset (the interface document,
+section Reset).
 
 Timing budgets
 --------------

@@ -209,6 +209,15 @@ in flight, clears the quantizer table and holds every valid and ready output
 low. Buffer contents are not cleared. ``cpr_clock_gate`` opens while reset is
 asserted, so every register behind a gate takes its reset value.
 
+``rst_n`` has only 425 ps from the west edge, too little to reach every
+control register across the block, so the top registers it once (``rst_q``)
+and the units take their reset from that register a cycle later. To keep the
+ports quiet in that cycle, a second register (``port_open``) closes the seven
+valid and ready outputs from the first edge with ``rst_n`` low until the edge
+after the units have taken their reset. A beat offered in the first cycle
+after reset therefore waits one cycle, as the interface specification
+allows.
+
 Every flip-flop is replaced by the kit's ``SDFH`` scan flop and stitched into
 eight chains by placement order. ``SDFH`` has only an inverted output, so the
 data inverts at each stage. Clock gates sit behind ``cpr_clock_gate``, which
@@ -269,11 +278,25 @@ than elsewhere. The static IR drop is taken with feed points spaced along the
 M9 straps as the chip's grid feeds them.
 
 The clock enters at the south-west corner and must reach the far east and
-north with at most 350 ps of insertion and 80 ps of skew. The plan is a
-buffered trunk from the pin toward the middle of the sinks, with the tree built
-below it and the SRAM clock pins taken off the macro tree and hung on the
-register tree. The first tree (run r06) is the flow's stock one without these
-measures: it reached 312 ps of insertion but spread the registers over 153 ps.
+north with at most 350 ps of insertion and 80 ps of skew. A BUFx24 at the pin
+drives the wire to the tree, and the tree builder buffers that wire on its way
+to the root at the middle of the sinks. Below the root there are two trees.
+The register tree has about seven binary levels of BUFx12 and BUFx24, with
+clusters of about 30 registers on each leaf. The 231 clock gates sit on a tree
+of their own, clustered eight to a leaf within 20 um so that its leaf wires
+stay short, and each gate has a small tree below it. The builder balances the
+two by delaying the register tree. Clock buffers and gates are SLVT, about 3 %
+of the cells. The SRAM clock pins are taken off the clock net before the tree
+is built, because the builder would clock them well ahead of the registers,
+and each is then put on the leaf net of the nearest register that no gate
+drives. The clock wires are estimated on M5 and routed on M4 to M7, with a
+double-spacing rule on the root nets.
+
+After the tree and its repair (run r09) the registers and SRAM clock pins lie
+between 343.1 and 392.8 ps at SS with placement wires, a skew of 49.7 ps.
+Insertion is about 43 ps over its target. The far corner is about 430 um of
+wire from the pin, and seven levels of about 27 ps each come on top of the
+root. Run r08 compares the trees that were tried.
 
 Timing
 ------

@@ -30,7 +30,7 @@ foreach pin [$port_net getITerms] {
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clk_pin_buffer]
-set trunk_net [odb::dbNet_create $block clk_pin_buffer]
+set trunk_net [odb::dbNet_create $block clk_trunk]
 $trunk_net setSigType CLOCK
 foreach pin $loads {
   $pin disconnect

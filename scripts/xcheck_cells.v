@@ -16,6 +16,16 @@ module ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK);
   assign GCLK = CLK & enable_latched;
 endmodule
 
+// The flow swaps every gate for this SLVT gate of four times the drive before the clock tree
+module ICGx4_ASAP7_75t_SL (CLK, ENA, SE, GCLK);
+  input  CLK;
+  input  ENA;
+  input  SE;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
 // Read before write, words read X until written. As in the kit's own model, an idle cycle
 // leaves rd_out X, and an access with an unknown control or address spoils every word.
 module fakeram_256x64 (clk, ce_in, we_in, addr_in, wd_in, rd_out);

@@ -1,10 +1,15 @@
 include = "signoff/cpr.limits.toml"
 design = "design.json"
 
+# The routed block; -D final=4_cts reads the database after the tree instead, while routing runs
+[vars]
+results = "build/flow/results/asap7/cpr/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/cpr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cpr/base/6_final.odb"
-gds = "build/flow/results/asap7/cpr/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/6_final.gds"
 
 # Power and IR drop, with the workload run's activity at TT
 # Feed points from scripts/power_sources.tcl: one on each M9 strap at each bump row of the
@@ -51,6 +56,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[macro]]
 name = "fakeram_256x64"
+
+# The parser frames packets and transform blocks by the lengths in their headers
+[[allow]]
+what = "unread_input"
+names = ["pd_last", "lvl_last"]
+reason = "the senders mark each packet's and transform block's last beat, but the block frames both by the sizes in the header and does not examine the flags"
 
 # Reset, from the encoder core with the west-edge streams
 [[timing.port]]
