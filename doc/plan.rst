@@ -240,6 +240,16 @@ of its scan twin, the cells need 16,702 um2 and the eight SRAMs 5,618 um2. At
 53 % utilization and 1.7:1 that gives a core of 267.6 x 157.4 um
 (``flow/outline.tcl``, run r05), against 214 x 126 um in the first estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 32d0e0b, which added the reset pipeline register.
+Built from it (run r09), the die is 269.35 x 159.57 um and the core
+267.19 x 157.41 um, 1.70:1. Cells, taps and SRAMs fill 53.1 % of the core
+after global placement and 57.1 % once the clock tree and the hold buffers are in.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, given in a run record.
+
 Floorplan
 ---------
 

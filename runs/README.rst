@@ -21,15 +21,29 @@ r04   5e75927    global placement -119.1    -12,913           0.194             
 r05   c8d9002    global placement -125.9    -5,631            0.194             16,702     116,687
 r05   c8d9002    detailed         -36.1     -2,352                              16,748     119,798
                  placement
-r06   c8d9002    clock tree,      -108.9    -2,059    -287.2                                         133,847
+r06   c8d9002    clock tree,      not read                                                 133,847
                  stock settings
+r09   32d0e0b    detailed         -99.4     -608.9                              16,727     119,847
+                 placement
+r09   32d0e0b    clock tree,      -18.8     -18.8     met                       18,395     133,941
+                 repaired
+r09   32d0e0b    global route,    -8.9      -8.9      met     0                 18,483     135,035
+                 repaired
+r09   32d0e0b    detailed route,                                          35398
+                 first pass
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
-The overflow is the global placer's final routing overflow, and the cells of
-the last row are the placed cells other than fill.
+The overflow is the global placer's final routing overflow, except in the
+global-route row, where it is the global router's. Area and cells are those
+of the placed standard cells with taps and without fill. Before r06 the clock
+is ideal, and from r06 on it is propagated with clock wires estimated on M5.
+The r06 figures were first read without the clock wires and are not repeated
+here (see its correction). Run r08 is a study of clock trees on the r05
+placement and has its own table.
 
-Records: ``r01.rst`` to ``r06.rst``. Before r06 the clock is ideal; r06 reads it propagated. The layout picture
-``placed.png`` is made by ``scripts/picture.tcl`` and ``scripts/picture.py``
-from a placed database, here r05 after detailed placement. It colors the flip-flops by unit (the combinational
-cells lose their unit names in flat synthesis and are grey) and the SRAMs
-dark grey.
+Records: ``r01.rst`` to ``r09.rst``. The layout picture ``placed.png`` is made
+by ``scripts/picture.tcl`` and ``scripts/picture.py`` from a placed database,
+here r05 after detailed placement. It colors the flip-flops by unit (the
+combinational cells lose their unit names in flat synthesis and are grey) and
+the SRAMs dark grey. ``scripts/gds_picture.py`` draws a GDS with the kit's
+layer colors, for the routed picture.

@@ -1,6 +1,9 @@
 include = "signoff/cpr.limits.toml"
 design = "design.json"
 
+# About 140,000 placed cells: every tool gets four times its usual time
+patience = 4
+
 # The routed block; -D final=4_cts reads the database after the tree instead, while routing runs
 [vars]
 results = "build/flow/results/asap7/cpr/base"
