@@ -72,5 +72,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 8 -macro_clustering_max_diameter 20
 
 # Final report
-# The platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021).
-export PRE_FINAL_REPORT_TCL = $(CPR_FLOW)/final.tcl
+# The flow's own drop analysis would feed the grid at every top strap, and stops on the
+# platform's M8 and M9, which have no resistance (PSM-0021). Sign-off judges the drop with the
+# chip's feed points instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
