@@ -33,10 +33,10 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the south-west corner, where the core's spine should deliver
-it, and drives one BUFx24 at the pin. After the tree and its repair the
-registers and SRAM clock pins are clocked 343 to 393 ps after the pin at SS
-with placement wires (run r09), against a target of at most 350 ps with at
-most 80 ps of skew. The chip's spine should allow for about 360 ps, the mean.
+it, and drives one BUFx24 at the pin. In the routed block the registers and
+SRAM clock pins are clocked 317 to 381 ps after the pin at SS (run r09),
+against a target of at most 350 ps with at most 80 ps of skew. The chip's
+spine should allow for about 340 ps, the mean.
 
 ``rst_n`` is synchronous and active low. The macro registers it once before
 its units see it, and its valid and ready outputs are held low from the first
@@ -78,6 +78,6 @@ not scanned.
 Views
 -----
 
-The abstract, the timing models at SS and FF, the netlist and the GDS come from
-a routed database, which does not exist yet. Until then only the RTL and the
-constraints can be taken.
+The routed database of run r09 gives the netlist, the SPEF and the GDS
+(``make final``). It does not meet timing or the IR-drop limit yet, so the
+abstract and the timing models at SS and FF are not written yet.

@@ -302,11 +302,11 @@ and each is then put on the leaf net of the nearest register that no gate
 drives. The clock wires are estimated on M5 and routed on M4 to M7, with a
 double-spacing rule on the root nets.
 
-After the tree and its repair (run r09) the registers and SRAM clock pins lie
-between 343.1 and 392.8 ps at SS with placement wires, a skew of 49.7 ps.
-Insertion is about 43 ps over its target. The far corner is about 430 um of
-wire from the pin, and seven levels of about 27 ps each come on top of the
-root. Run r08 compares the trees that were tried.
+After routing (run r09) the registers and SRAM clock pins lie between 316.7
+and 381.2 ps at SS with extracted parasitics, a skew of 64.6 ps. Insertion is
+about 31 ps over its target. The far corner is about 430 um of wire from the
+pin, and seven levels of about 27 ps each come on top of the root. Run r08
+compares the trees that were tried.
 
 Timing
 ------

@@ -31,11 +31,16 @@ r09   32d0e0b    global route,    -8.9      -8.9      met     0                 
                  repaired
 r09   32d0e0b    detailed route,                                          35398
                  first pass
+r09   32d0e0b    routed, signoff  -67.6     -1,852    -2.3                0     18,305     128,946
+                 run
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
 global-route row, where it is the global router's. Area and cells are those
-of the placed standard cells with taps and without fill. Before r06 the clock
+of the placed standard cells with taps and without fill, except in the last
+row, which gives the sign-off command's timing with extracted parasitics and
+cell area, and the cells counted by ``scripts/own_metric.py vt`` (no taps,
+fill or decaps). Before r06 the clock
 is ideal, and from r06 on it is propagated with clock wires estimated on M5.
 The r06 figures were first read without the clock wires and are not repeated
 here (see its correction). Run r08 is a study of clock trees on the r05

@@ -1,9 +1,9 @@
 r09: the frozen RTL through the flow
 ====================================
 
-RTL at 32d0e0b, the commit that froze it, built by ``make final`` from a
-clean ``build/flow`` with the flow of a226ac4 and the net name fix that
-followed it. This is the first run through every stage.
+RTL at 32d0e0b, the commit that froze it, built from a clean ``build/flow``
+with the flow of 7e46bb6 (the final stage with that of 2af6e2d). This is the
+first run through every stage and the first whole sign-off run.
 
 Synthesis and placement
 -----------------------
@@ -69,17 +69,66 @@ buffers. ASAP7 has no antenna rules, so antenna repair found nothing.
 Detailed routing
 ----------------
 
-Detailed routing is slow at this size. Pin access alone took 15 minutes, and
-the first pass 59 minutes on twelve threads, at a peak of 41 GB of the
-machine's 47::
+Detailed routing took 3 hours 43 minutes on twelve threads, at a peak of
+45 GB of the machine's 47 (a swap file was added as a guard and was never
+used). Pin access alone took 15 minutes. It ended clean::
 
-    [INFO DRT-0199]   Number of violations = 35398.
-    [INFO DRT-0267] cpu time = 10:36:58, elapsed time = 00:58:50, memory = 37842.55 (MB), peak = 41010.98 (MB)
+    pass   markers   time
+    0      35,398    0:58:50
+    1       4,006    1:09:26
+    2       2,362    0:41:45
+    3          75    0:24:38
+    4-6     1, 1, 0  about 0:13 together
+    [INFO DRT-0267] cpu time = 37:13:26, elapsed time = 03:28:02, memory = 41172.16 (MB), peak = 44847.91 (MB)
 
-The second pass was still running when this record was written.
+Finish and sign-off
+-------------------
+
+Fill, extraction, the final netlist and the GDS took 12 minutes
+(``make final``). The flow's own drop analysis is skipped, because sign-off
+judges the drop from the chip's feed points. The whole ``signoff run
+signoff/cpr.toml`` then ran on the routed block in both modes at SS, TT and
+FF in 35 minutes on twelve threads::
+
+    SIGNOFF FAIL cpr (not signed off): 10 passed; failed: gatesim, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics; open: rtl, ir, slack, clocks, electrical, record
+    figures: ... die_area_um2=42980 core_area_um2=42059 cell_area_um2=18305 wire_length_um=6.6486e+05 power_mw=90.005 period_ns=0.943 setup_slack_ns=-0.067606 hold_slack_ns=-0.002314 ...
+
+Every check in the failed list failed only on its pending row, which still
+said that nothing was routed: the routed block passes gatesim, equiv,
+structure, crossings, placement, macros, grid, routing (no marker), antenna,
+power (90.0 mW on the workload), drc, lvs, corners and parasitics. The DRC
+deck ran on 87 of the die's 432 windows and set aside 51,023 markers in 17
+rules that stock blocks break too. LVS traced the GDS's metal to the cells'
+pins, since the kit has no LVS deck. The real
+misses are these, and ``signoff/pending`` now lists exactly them:
+
+========== ===============================================================
+check      result
+========== ===============================================================
+slack      setup -67.6 ps at SS (92 endpoints, TNS -1.852 ns, row
+           transform); hold -2.3 ps at FF (4 scan inputs)
+ir         4.13 % on VDD and 3.44 % on VSS against 2 %, beside the SRAMs
+electrical slew up to 0.397 ns against 0.32 ns at 120 to 137 pins; ten scan
+           ports without a buffer
+clocks     clock slew 61.2 ps at TT against 60 ps at 6 pins
+rtl        register names merged by synthesis (``u_pbuf.captured``)
+record     ``runs/signoff.csv`` not yet written
+========== ===============================================================
+
+Our own checks on the routed block (``make signoff-own``)::
+
+    PASS  scan          8 chains of 2,303 registers shift, inverting at each stage
+    PASS  reset         no X on a valid, ready or scan output after reset
+    FAIL  clock         insertion 316.7 to 381.2 ps (mean 339.7), skew 64.6 ps, SPEF
+    PASS  vt            SLVT 9.7 %, RVT 70.9 %, LVT 19.4 % of 128,946 cells
+    PASS  utilization   57.3 %, core 267.19 x 157.41 um
+
+TT leakage is 1.350 mW (cells 0.318 mW, SRAMs 1.031 mW).
 
 What the routing shows for the next build: with M2 and M3 carrying 42 % and
 34 % of their tracks and M5 to M7 almost empty, the router spends its passes
 on the lowest layers. Larger global-route adjustments on M2 and M3 should move
 wiring up before detailed routing, and are the first change to judge at global
-route.
+route. The setup and hold misses are for an ECO on the routed database, the
+scan ports need buffers in the stitching script, and the drop beside the SRAMs
+needs a denser grid there or more feed points.

@@ -8,13 +8,12 @@ reconstructed luma, the neighbors for later intra blocks and the blend weights
 for the chroma partition. It is one flat ASAP7 hard macro at 1.06 GHz with
 eight `fakeram_256x64` SRAMs.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture shows run r05 after detailed placement: the eight SRAMs (dark
-grey) in a 4 x 2 array on the south edge with two pin channels, and the
-flip-flops colored by unit (ingress blue, buffer brown, forward path cyan and
-green, level path purple, row transform red, column transform pink,
-reconstruction path orange and olive). Combinational cells are grey.
+The picture shows run r09 after detailed routing, with the signal layers M2
+(red) to M7 (cyan). The eight SRAMs form a 4 x 2 array on the south edge; their
+layouts are empty in the kit, so they show black under the M5 and M6 straps
+of their own grid. The clock enters at the south-west corner.
 
 The specification is in `doc/plan.rst` and the port contract in
 `doc/interface.rst`. Design review results are in `doc/design_review.rst`,
@@ -27,19 +26,20 @@ signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, `block64_cycles` | at most 1,024 | 1,024 | bench `test=workload`, RTL 32d0e0b |
-| `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | bench `test=workload`, RTL 32d0e0b |
-| 8x8 latency, `tx8_latency` | at most 40 cycles | 40 | bench `test=latency`, RTL 32d0e0b |
-| period at SS | 943 ps | WNS -8.9 ps at one endpoint with global-route parasitics | r09 |
-| hold at SS and FF | met | repaired after the tree and after global routing | r09 |
-| clock insertion | at most 350 ps | 343.1 to 392.8 ps (placement wires) | r09 |
-| clock skew | at most 80 ps | 49.7 ps (placement wires) | r09 |
-| SLVT share, RVT share | at most 25 %, at least 30 % | 9.7 %, 70.8 % of cells | r09, after the tree |
-| TT leakage | recorded | 1.346 mW (cells 0.315, SRAMs 1.031) | r09, after the tree |
-| static IR drop | 2 % per rail | not measured, no routed database | |
-| placed cells | about 50,000 | 127,852 other than taps (116,083 after synthesis) | r09, after the tree |
-| outline | 53 % at start, about 1.7:1 | die 269.35 x 159.57 um, core 267.19 x 157.41 um, 53.1 % | r09 |
-| routing | no DRC marker | 35,398 markers after the first pass; not finished | r09 |
+| sustained rate, `block64_cycles` | at most 1,024 | 1,024 | bench `test=workload`, RTL 32d0e0b, and on the routed netlist |
+| `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | as above |
+| 8x8 latency, `tx8_latency` | at most 40 cycles | 40 | bench `test=latency`, as above |
+| setup at SS, 943 ps | no negative slack | -67.6 ps, 92 endpoints | r09, routed, sign-off |
+| hold at SS and FF | no negative slack | -2.3 ps at FF, 4 endpoints | r09, routed, sign-off |
+| clock insertion | at most 350 ps | 316.7 to 381.2 ps | r09, routed, `own_metric.py clock` |
+| clock skew | at most 80 ps | 64.6 ps | r09, routed, `own_metric.py clock` |
+| SLVT share, RVT share | at most 25 %, at least 30 % | 9.7 %, 70.9 % of cells | r09, routed, `own_metric.py vt` |
+| TT leakage | recorded | 1.350 mW (cells 0.318, SRAMs 1.031) | r09, routed |
+| power on the workload | recorded | 90.0 mW | r09, routed, sign-off |
+| static IR drop | 2 % per rail | 4.13 % VDD, 3.44 % VSS | r09, routed, sign-off |
+| routing, DRC, LVS | clean | no router marker; DRC clean on the 87 of 432 windows that sign-off draws, apart from 51,023 markers in 17 rules that stock blocks also break; LVS traced metal to cell pins (the kit has no LVS deck) | r09, routed, sign-off |
+| placed cells | about 50,000 | 128,946 other than taps and fill (116,083 after synthesis) | r09 |
+| outline | 53 % at start, about 1.7:1 | die 269.35 x 159.57 um, core 267.19 x 157.41 um, 53.1 % placed, 57.3 % routed | r09 |
 
 The 128-bit prediction port carries exactly four pixels a beat, and the in-band
 header of each packet takes one more beat. A 64x64 block therefore needs at
@@ -69,8 +69,9 @@ checks (`make signoff-own`):
 
 `make signoff-selftest` runs each of them on the bad inputs in
 `tests/cases/own/` and fails unless every one is caught. A clean build to GDS
-takes several hours: in run r09 global routing took 45 minutes and detailed
-routing more than two hours on twelve threads. Other targets: `make synth`,
+takes about six hours: in run r09 global routing took 45 minutes and detailed
+routing 3 hours 43 minutes on twelve threads, and the whole sign-off run 35
+minutes. Other targets: `make synth`,
 `make place`, `make detail-place`, `make cts`, `make route`, and
 `make step-NAME` to redo one flow step from the database before it. Results go
 to `build/`, which is best made a link to a cache folder.
@@ -84,27 +85,30 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the
 ## Status
 
 The RTL is frozen at commit 32d0e0b (see `doc/plan.rst`, section RTL
-freeze). The block has been built from it through synthesis, placement, the
-clock tree and global routing (run r09). Detailed routing did not finish in
-the time it had, so there is no routed database, GDS or whole `signoff run`
-yet, and every layout, timing and deck check of the sign-off command is open.
-The bench, its coverage (100 % of lines and branches), the mutants, the early
-constraint check and our scan, reset and metric checks pass where they have
-something to read. Open items are listed in `signoff/pending`, among them:
+freeze). Run r09 built it through every stage to GDS, and the first whole
+`signoff run` on the routed block ended in SIGNOFF FAIL. Gatesim, equivalence,
+structure, crossings, placement, macros, grid, routing, antenna, power, DRC,
+LVS, corners and parasitics pass, as do the bench, coverage, mutants and our
+scan, reset, Vt and utilization checks. The misses are listed in
+`signoff/pending`:
 
-- Clock insertion is about 393 ps against 350 ps. Run r08 compares the trees
-  that were tried.
-- The sign-off command's RTL comparison fails on the netlist after the tree,
-  because synthesis merged pairs of SRAM capture registers and the names no
-  longer match. The bench passes on that netlist.
-- Detailed routing takes more than two hours and 41 GB at this size, with
-  most wiring on M2 and M3.
-- The block is about 128,000 placed cells against the requirements' 50,000.
+- Setup misses by 67.6 ps at SS on 92 endpoints and hold by 2.3 ps at FF on
+  4. No ECO has been run on the routed database yet.
+- The static drop is 4.13 % on VDD and 3.44 % on VSS against 2 %, worst beside
+  the SRAM array.
+- Slew exceeds 0.32 ns at up to 137 pins, clock slew is 1.2 ps over 60 ps at 6
+  clock pins, and ten scan ports have no buffer.
+- Clock insertion is 381.2 ps against 350 ps. Run r08 compares the trees that
+  were tried.
+- The sign-off command's RTL comparison fails because synthesis merged pairs
+  of SRAM capture registers and the names no longer match. The bench passes
+  on the routed netlist and equivalence with the synthesized netlist is proved.
+- The block is about 129,000 placed cells against the requirements' 50,000.
   The two transform passes take about 58,000, the flip-flops 18,424.
 - The `LANES` parameter of the plan is not built. The pixel lanes are fixed at
   4, the only count that meets the rate and the 8x8 latency.
 - The 8x8 latency is 40 cycles, exactly at its bound.
-- CI takes about 37 minutes on a clean checkout, above its 20-minute aim,
-  because synthesis and placement of the full block alone take about 30.
+- Detailed routing takes 3 hours 43 minutes and 45 GB, most of the wiring
+  sitting on M2 and M3, and CI takes about 40 minutes, above its 20-minute aim.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
