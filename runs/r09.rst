@@ -112,7 +112,8 @@ electrical slew up to 0.397 ns against 0.32 ns at 120 to 137 pins; ten scan
            ports without a buffer
 clocks     clock slew 61.2 ps at TT against 60 ps at 6 pins
 rtl        register names merged by synthesis (``u_pbuf.captured``)
-record     ``runs/signoff.csv`` not yet written
+record     ``runs/signoff.csv`` not yet written; a second whole run with
+           ``--record`` wrote it with the same figures
 ========== ===============================================================
 
 Our own checks on the routed block (``make signoff-own``)::
