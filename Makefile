@@ -17,7 +17,7 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_SYNTH)'
 ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-timing detail-place cts route final eco signoff signoff-command signoff-own signoff-selftest ci check-floorplan early signoff-function clean-flow
+.PHONY: synth floorplan place place-timing scan-hops detail-place cts route final eco signoff signoff-command signoff-own signoff-selftest ci check-floorplan early signoff-function clean-flow
 
 synth:
 	$(ORFS_SYNTH) synth
@@ -129,3 +129,8 @@ clean-flow:
 # Slack after global placement
 place-timing:
 	$(ORFS) CPR_REPORT_DB=3_3_place_gp.odb RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_3_place_timing run
+
+# Hold buffers by kind, and scan hop hold without them, on the clock tree database
+CPR_HOPS_DB ?= 4_cts.odb
+scan-hops:
+	$(ORFS) CORNERS='slow fast' CPR_HOPS_DB=$(CPR_HOPS_DB) RUN_SCRIPT=$(CURDIR)/scripts/scan_hops.tcl RUN_LOG_NAME_STEM=4_scan_hops run

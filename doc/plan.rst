@@ -219,7 +219,10 @@ after reset therefore waits one cycle, as the interface specification
 allows.
 
 Every flip-flop is replaced by the kit's ``SDFH`` scan flop and stitched into
-eight chains by placement order. ``SDFH`` has only an inverted output, so the
+eight chains by placement order. Once the clock tree is built, the chains are
+reordered by clock leaf: leaf by leaf in the tree's order, so that nearly
+every shift hop joins two flops on one leaf net and needs no hold buffer
+(run r12). ``SDFH`` has only an inverted output, so the
 data inverts at each stage. Clock gates sit behind ``cpr_clock_gate``, which
 maps to the kit's ICG with its test enable on ``scan_en``. The SRAMs are not
 scanned.

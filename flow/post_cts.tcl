@@ -1,4 +1,5 @@
 source $::env(CPR_FLOW)/clock_tree.tcl
+source $::env(CPR_FLOW)/scan_reorder.tcl
 
 # Port budgets again, now against the built tree, then setup and hold repair
 set ::clock_tree_built 1

@@ -39,6 +39,14 @@ r10   32d0e0b    global route,    -51.7     -51.7     4.0     0                 
                  repaired
 r10   32d0e0b    detailed route,                                          30946
                  first pass
+r11   32d0e0b    clock tree,      +0.5      0         -21.4                     not read   131,131
+                 repaired
+r11   32d0e0b    global route,    -0.4      -0.4      15.0    0                 not read   134,739
+                 repaired
+r12   32d0e0b    clock tree,      +0.6      0         15.0                      not read   120,602
+                 repaired
+r12   32d0e0b    global route,    +1.5      0         15.0    0                 not read   120,951
+                 repaired
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
@@ -52,9 +60,12 @@ The r06 figures were first read without the clock wires and are not repeated
 here (see its correction). Run r08 is a study of clock trees on the r05
 placement and has its own table.
 
-Records: ``r01.rst`` to ``r10.rst``. Run r10 is built from a clean checkout
-with the flow of 6446b49; its repair aims at a 25 ps setup margin, so its WNS
-is the flow's figure at the slow corner, not the margin. The layout picture ``placed.png`` is made
+Records: ``r01.rst`` to ``r12.rst``. Runs r10 and r11 are built from a clean
+checkout, r10 with the flow of 6446b49 and r11 with that of dedac28; their
+repair aims at a 25 ps setup margin and a 15 ps hold margin, so WNS and hold
+are the flow's figures at the slow and fast corners, not the margins. r11
+and r12 count cells by the detailed placer, taps included. Run r12 is r11's
+placement with the scan chains reordered by clock leaf after the tree. The layout picture ``placed.png`` is made
 by ``scripts/picture.tcl`` and ``scripts/picture.py`` from a placed database,
 here r05 after detailed placement. It colors the flip-flops by unit (the
 combinational cells lose their unit names in flat synthesis and are grey) and
