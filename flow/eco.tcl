@@ -73,8 +73,13 @@ foreach net [dict values $touched] {
 utl::report "ECO: $cells cells changed, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+# The routing layers come from the database; the via settings are the detailed route stage's
+set via_args ""
+append_env_var via_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var via_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var via_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var via_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$via_args
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -43,6 +43,8 @@ r11   32d0e0b    clock tree,      +0.5      0         -21.4                     
                  repaired
 r11   32d0e0b    global route,    -0.4      -0.4      15.0    0                 not read   134,739
                  repaired
+r11   32d0e0b    routed, signoff  +10.1     0         4.1                 0     18,783     134,739
+                 run
 r12   32d0e0b    clock tree,      +0.6      0         15.0                      not read   120,602
                  repaired
 r12   32d0e0b    global route,    +1.5      0         15.0    0                 not read   120,951

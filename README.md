@@ -10,10 +10,11 @@ eight `fakeram_256x64` SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The picture shows run r09 after detailed routing, with the signal layers M2
-(red) to M7 (cyan). The eight SRAMs form a 4 x 2 array on the south edge; their
-layouts are empty in the kit, so they show black under the M5 and M6 straps
-of their own grid. The clock enters at the south-west corner.
+The picture shows run r11 after detailed routing, with the layers M2 (red)
+to M7 (cyan). The upright cyan lines every 5.4 um are the M7 supply straps;
+signals use M7 very little. The eight SRAMs form a 4 x 2 array on the south
+edge; their layouts are empty in the kit, so they show black under the M5 and
+M6 straps of their own grid. The clock enters at the south-west corner.
 
 The specification is in `doc/plan.rst` and the port contract in
 `doc/interface.rst`. Design review results are in `doc/design_review.rst`,
@@ -29,17 +30,19 @@ signed off.
 | sustained rate, `block64_cycles` | at most 1,024 | 1,024 | bench `test=workload`, RTL 32d0e0b, and on the routed netlist |
 | `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | as above |
 | 8x8 latency, `tx8_latency` | at most 40 cycles | 40 | bench `test=latency`, as above |
-| setup at SS, 943 ps | no negative slack | -67.6 ps, 92 endpoints | r09, routed, sign-off |
-| hold at SS and FF | no negative slack | -2.3 ps at FF, 4 endpoints | r09, routed, sign-off |
-| clock insertion | at most 350 ps | 316.7 to 381.2 ps | r09, routed, `own_metric.py clock` |
-| clock skew | at most 80 ps | 64.6 ps | r09, routed, `own_metric.py clock` |
-| SLVT share, RVT share | at most 25 %, at least 30 % | 9.7 %, 70.9 % of cells | r09, routed, `own_metric.py vt` |
-| TT leakage | recorded | 1.350 mW (cells 0.318, SRAMs 1.031) | r09, routed |
-| power on the workload | recorded | 90.0 mW | r09, routed, sign-off |
-| static IR drop | 2 % per rail | 4.13 % VDD, 3.44 % VSS | r09, routed, sign-off |
-| routing, DRC, LVS | clean | no router marker; DRC clean on the 87 of 432 windows that sign-off draws, apart from 51,023 markers in 17 rules that stock blocks also break; LVS traced metal to cell pins (the kit has no LVS deck) | r09, routed, sign-off |
-| placed cells | about 50,000 | 128,946 other than taps and fill (116,083 after synthesis) | r09 |
-| outline | 53 % at start, about 1.7:1 | die 269.35 x 159.57 um, core 267.19 x 157.41 um, 53.1 % placed, 57.3 % routed | r09 |
+| setup at SS, 943 ps | no negative slack | +10.1 ps | r11, routed, sign-off |
+| hold at SS and FF | no negative slack | +4.1 ps at FF | r11, routed, sign-off |
+| slew | at most 0.32 ns | 0.373 ns at FF, 46 to 69 pins on two nets | r11, routed, sign-off |
+| clock slew | at most 60 ps | 45.1 ps at TT | r11, routed, sign-off |
+| clock insertion | at most 350 ps | 324.1 to 372.0 ps | r11, routed, `own_metric.py clock` |
+| clock skew | at most 80 ps | 47.9 ps | r11, routed, `own_metric.py clock` |
+| SLVT share, RVT share | at most 25 %, at least 30 % | 8.7 %, 72.3 % of cells | r11, routed, `own_metric.py vt` |
+| TT leakage | recorded | 1.351 mW (cells 0.320, SRAMs 1.031) | r11, routed |
+| power on the workload | recorded | 90.5 mW | r11, routed, sign-off |
+| static IR drop | 2 % per rail | 1.59 % VDD, 1.43 % VSS | r11, routed, sign-off |
+| routing, DRC, LVS | clean | no router marker; DRC clean on the 87 of 432 windows that sign-off draws, apart from 91,982 markers in 17 rules that stock blocks also break; LVS traced metal to cell pins (the kit has no LVS deck) | r11, routed, sign-off |
+| placed cells | about 50,000 | 134,739 other than taps, fill and decaps (115,865 after synthesis); about 120,950 with the scan chains reordered (r12, at global route) | r11, r12 |
+| outline | 53 % at start, about 1.7:1 | die 269.24 x 159.30 um, core 267.08 x 157.14 um, 58.6 % routed with the SRAMs | r11 |
 
 The 128-bit prediction port carries exactly four pixels a beat, and the in-band
 header of each packet takes one more beat. A 64x64 block therefore needs at
@@ -69,17 +72,18 @@ checks (`make signoff-own`):
 
 `make signoff-selftest` runs each of them on the bad inputs in
 `tests/cases/own/` and fails unless every one is caught. A clean build to GDS
-takes about six hours: in run r10, from a clean checkout, synthesis and
-placement took 40 minutes, the clock tree 9, global routing 63 and the first
-pass of detailed routing alone an hour on twelve threads (3 hours 43 minutes
-for all of detailed routing in r09), and the whole sign-off run took 35
-minutes in r09. Other targets: `make synth`, `make place`,
+and sign-off takes about five hours on this machine: in run r11, from a clean
+checkout, synthesis took 6 minutes, floorplan and placement 21, the clock
+tree 10, global routing 63, detailed routing 2 hours 14 minutes on twelve
+threads at a peak of 47 GB (the machine has 47 GiB; give it swap), fill,
+extraction and GDS 6, the whole sign-off run 29 and our own checks 11.
+Other targets: `make synth`, `make place`,
 `make detail-place`, `make cts`, `make route`, `make final`, and
 `make step-NAME` to redo one flow step from the database before it.
 `make eco` repairs timing on the routed database against the extracted
 parasitics, moves only new, resized or moved cells, routes their nets again
-and writes fill, extraction and GDS to `build/flow/results/asap7/cpr/eco`; it
-has been tried on a global-route database only. Results go to `build/`, which
+and writes fill, extraction and GDS to `build/flow/results/asap7/cpr/eco`; its
+first run on a routed database is recorded in `runs/r11.rst`. Results go to `build/`, which
 is best made a link to a cache folder.
 `python3 model/gen_cases.py --out tests/cases` regenerates the bench vectors,
 and `--check` compares them with the committed ones.
@@ -91,42 +95,33 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the
 ## Status
 
 The RTL is frozen at commit 32d0e0b (see `doc/plan.rst`, section RTL
-freeze). Run r09 built it through every stage to GDS, and the first whole
-`signoff run` on the routed block ended in SIGNOFF FAIL. Run r10 is
-`make signoff` from a clean checkout of the flow changes that answer r09's
-misses (a denser upper grid, scan port buffers, repair margins, larger
-global-route adjustments); it has passed synthesis, placement, the clock tree
-and global routing, and its detailed routing had not finished when this was
-written, so the sign-off figures below are still those of r09. Gatesim, equivalence,
-structure, crossings, placement, macros, grid, routing, antenna, power, DRC,
-LVS, corners and parasitics pass, as do the bench, coverage, mutants and our
-scan, reset, Vt and utilization checks. The misses are listed in
-`signoff/pending`:
+freeze). Run r11 is `make signoff` from a clean checkout of dedac28, to GDS
+and through the whole `signoff run` and our own checks. With `signoff/pending`
+brought to its figures, the whole run on that routed block ends in SIGNOFF
+OPEN: setup (+10.1 ps at SS), hold (+4.1 ps at FF), IR drop, clock slew,
+port buffers, the RTL comparison and every other check pass, and the misses
+listed in `signoff/pending` are:
 
-- Setup misses by 67.6 ps at SS on 92 endpoints and hold by 2.3 ps at FF on
-  4. No ECO has been run on the routed database yet.
-- The static drop is 4.13 % on VDD and 3.44 % on VSS against 2 %, worst beside
-  the SRAM array.
-- Slew exceeds 0.32 ns at up to 137 pins, clock slew is 1.2 ps over 60 ps at 6
-  clock pins, and ten scan ports have no buffer.
-- Clock insertion is 381.2 ps against 350 ps. Run r08 compares the trees that
-  were tried.
-- The sign-off command's RTL comparison fails on r09 because synthesis took
-  the unpacked register arrays for memories and merged their words, so 78 RTL
-  registers had no partner. Synthesis now maps them to flops first
-  (`flow/synth_names.tcl`), and the comparison then proves all 18,530
-  registers of the synthesized netlist; no routed build has that setting yet.
-  The bench passes on the routed netlist and equivalence with the synthesized
-  netlist is proved.
-- The block is about 129,000 placed cells against the requirements' 50,000.
-  The two transform passes take about 58,000, the flip-flops 18,424.
+- Slew exceeds 0.32 ns at 46 to 69 pins, worst 0.373 ns at FF. All of them
+  are loads of two nets of about 100 loads, each driven by one BUFx10 that
+  placement added, which met the limit on estimated parasitics.
+- Clock insertion is 372.0 ps against 350 ps (own check; skew 47.9 ps). Run
+  r08 compares the trees that were tried.
+- The block is 134,739 placed cells against the requirements' 50,000. The
+  two transform passes take about 58,000 and the flip-flops 18,422, and hold
+  repair added 13,641 buffers. The sign-off command's own size bar (150,000) passes.
 - The `LANES` parameter of the plan is not built. The pixel lanes are fixed at
   4, the only count that meets the rate and the 8x8 latency.
-- The 8x8 latency is 40 cycles, exactly at its bound.
-- Detailed routing takes about 3.5 hours and over 40 GB. Larger global-route
-  adjustments moved a fifth of the M2 wiring up in r10 and took an eighth of
-  the first pass's markers and a sixth of the second's away, but not their
-  time. CI takes about 40 minutes,
-  above its 20-minute aim.
+
+Since r11, the scan chains are reordered by clock leaf once the tree is built
+(run r12, `flow/scan_reorder.tcl`): on r11's placement this took the hold
+buffers from 13,641 to 1,824 and global routing from 63 to 42 minutes, with
+setup unchanged. It has been built through global routing and its chains
+shift in Icarus, but it has not been routed in detail or signed off, so
+`make signoff` on this commit has not been run to the end.
+
+Other open items: the 8x8 latency is 40 cycles, exactly at its bound; CI
+takes about 30 minutes, above its 20-minute aim; detailed routing needs
+nearly all of the machine's memory.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
