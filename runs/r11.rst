@@ -139,6 +139,11 @@ were marked to be routed again. The first attempt then stopped at
 ``detailed_route`` (DRT-0509: ``-bottom_routing_layer`` is no longer
 accepted); ``flow/eco.tcl`` now leaves the layers to the database and passes
 the detailed route stage's via settings. In the second attempt the router
-redid pin access for the whole block (11.7 minutes on eight threads) and its
-first pass rose to 32.6 GB, so it was paused while the second sign-off run
-finished.
+redid pin access for the whole block (11.7 minutes on eight threads), and its
+first pass worked through the whole die, not only the 45 nets: it reached
+32.6 GB, was paused for 12 minutes while the second sign-off run finished,
+and after about half an hour of that pass was at 60 % of the die with 1,527
+markers and 42 GB. It was stopped there, so the ECO has no routed result
+and the slew miss stands. Before the next ECO on a routed block, the route
+should be confined to the touched nets' neighbourhood, or the markers' cause
+(the new buffers' pin access, or the wires cut around them) found first.

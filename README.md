@@ -82,8 +82,9 @@ Other targets: `make synth`, `make place`,
 `make step-NAME` to redo one flow step from the database before it.
 `make eco` repairs timing on the routed database against the extracted
 parasitics, moves only new, resized or moved cells, routes their nets again
-and writes fill, extraction and GDS to `build/flow/results/asap7/cpr/eco`; its
-first run on a routed database is recorded in `runs/r11.rst`. Results go to `build/`, which
+and writes fill, extraction and GDS to `build/flow/results/asap7/cpr/eco`. Its
+first run on a routed database (r11) repaired the slew nets, but its router
+then worked through the whole die and was stopped; see `runs/r11.rst`. Results go to `build/`, which
 is best made a link to a cache folder.
 `python3 model/gen_cases.py --out tests/cases` regenerates the bench vectors,
 and `--check` compares them with the committed ones.
