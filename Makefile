@@ -82,8 +82,9 @@ early:
 	signoff run signoff/cpr.toml --early $(PLACED) --out build/signoff/cpr-early -j $(THREADS)
 
 # Sign-off of the closed block, the routed database after the ECO stage, and of its Vt
-# recovery (flow/handoff.mk): the signoff command and our own checks on each level. Every part
-# runs, any failure fails the whole, and the last lines give each level's verdict.
+# recovery (flow/handoff.mk): the signoff command and our own checks on each level, then the
+# hand-off views built from the recovered database and checked. Every part runs, any failure
+# fails the whole, and the last lines give each level's verdict.
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS = scan reset clock vt utilization
 OWN_RESULTS ?= $(ECO)
@@ -97,9 +98,11 @@ signoff: eco
 	  $(MAKE) vt-signoff || status=1; \
 	  $(MAKE) signoff-own OWN_RESULTS=$(VT) OWN_LEVEL=cpr_vt || status=1; \
 	  $(MAKE) vt-own || status=1; \
-	else echo "FAIL  cpr_vt not built"; status=1; fi; \
+	  if $(MAKE) check-views; then views=PASS; else views=FAIL; status=1; fi; \
+	else echo "FAIL  cpr_vt not built"; views=FAIL; status=1; fi; \
 	grep -h "^SIGNOFF" build/signoff/cpr.log build/signoff/cpr_vt.log; \
 	for level in cpr cpr_vt; do grep -h "^[A-Z]* " build/own/$$level/verdicts.txt; done; \
+	echo "$$views  views built and their ports agree (make check-views)"; \
 	exit $$status
 
 signoff-command:

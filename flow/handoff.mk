@@ -1,6 +1,6 @@
 # Vt recovery of the closed block, and the views handed to the chip team
 
-.PHONY: vt vt-own vt-signoff views check-views
+.PHONY: vt vt-own vt-signoff views check-views release release-cpr release-cpr_vt
 
 # Vt recovery
 # The source is the closed, routed database: the ECO stage's, with its fill and extraction.
@@ -106,3 +106,19 @@ check-views: views
 	python3 scripts/check_views.py --lef $(VIEWS)/cpr.lef --liberty $(VIEWS)/cpr_SS.lib $(VIEWS)/cpr_FF.lib \
 	  --netlist $(VIEWS)/cpr.v || status=1; \
 	exit $$status
+
+# Release bars on each level's built databases (after make signoff): nothing may be open.
+# The two runs read different databases and may run side by side.
+release: release-cpr release-cpr_vt
+
+release-cpr:
+	@mkdir -p build/signoff
+	signoff run signoff/cpr.toml --release --out build/signoff/cpr-release -j $(SIGNOFF_THREADS) 2>&1 \
+	  | tee build/signoff/cpr-release.log; \
+	exit $${PIPESTATUS[0]}
+
+release-cpr_vt:
+	@mkdir -p build/signoff
+	signoff run signoff/cpr_vt.toml --release -D base=$(RESULTS) -D closed=$(ECO) -D vt=$(VT) \
+	  --out build/signoff/cpr_vt-release -j $(SIGNOFF_THREADS) 2>&1 | tee build/signoff/cpr_vt-release.log; \
+	exit $${PIPESTATUS[0]}
