@@ -8,26 +8,29 @@ and chroma partition on its east edge. It runs on the single clock ``clk`` at
 943 ps and holds eight ``fakeram_256x64`` SRAMs against its south edge. This
 note is for the chip team that places, clocks, powers and tests it.
 
-Figures come from run r11, the frozen RTL routed to GDS and run through the
-whole sign-off, unless another run is named. The block is not signed off yet,
-and the misses are listed at the end.
+Figures come from run r13, the frozen RTL routed to GDS, and from its
+Vt-recovered database ``cpr_vt``, which is the one handed over, unless another
+run is named. Both the closed block and the recovered one ended the whole
+sign-off run in SIGNOFF PASS (r13). The one target still missed, the size, is
+listed at the end.
 
 Outline and pins
 ----------------
 
 The die is 269.244 x 159.300 um with its origin at the south-west corner, and
-the core sits 1.08 um inside it on each side (r11). The block should be placed
+the core sits 1.08 um inside it on each side (r13). The block should be placed
 without rotation, since its side pins are on the horizontal M4 and its north
 pins on the vertical M5. Signals inside use M2 to M7, and M8 and M9 carry the
-supply straps. The abstract obstructs M1 to M9 over the outline (vt01), so the
-chip routes nothing across the block.
+supply straps. The abstract obstructs M1 to M9 over the outline (r13 views), so
+the chip routes nothing across the block.
 
 There are 426 signal pins (254 inputs, 172 outputs) and no pin on the south
 edge. Each pin is a 0.024 x 0.084 um rectangle at the die edge, and
 neighbouring pins are at least 0.096 um apart, centre to centre. The table
 gives the span of each bus along its edge, measured from the south-west corner
-in the routed database of r11 (y on the west and east edges, x on the north
-edge). The scan ports are listed under Scan.
+in the routed database of r13 (y on the west and east edges, x on the north
+edge). Every pin is where it was in r11, since the floorplan and the pin
+placement have not changed since. The scan ports are listed under Scan.
 
 ============================= ==== ===== ===== ==============================
 ports                         dir  bits  layer position (um)
@@ -72,8 +75,8 @@ to 19, then 1, then 20 and so on), with bit 0 last. The two groups of the north
 edge sit close to its middle, the residuals just west of it and the levels just
 east. ``pd_last`` and ``lvl_last`` are not read by the block, and they ended up
 next to the north-west and north-east corners. The position of every bit is in
-the abstract built by ``make views``, which matched the routed database of r11
-pin for pin (vt01).
+the abstract built by ``make views``. On r13 its 426 signal pins matched the
+routed database in layer and rectangle, pin for pin.
 
 Clock
 -----
@@ -87,43 +90,51 @@ buffer, which we call the pin below.
 
 The figures are late arrivals with the 5 % derate and routed parasitics over
 all register and SRAM clock pins. They come from ``scripts/clock_report.tcl``
-on the routed database of r11 at SS, and from the same script with the FF
-libraries at FF. The rows from the pin are its ``insertion_min_ps``,
-``insertion_mean_ps`` and ``insertion_max_ps``, the driver row is its
-``port_arrival_ps``, and the last row is its ``insertion_max_with_port_ps``.
+on the recovered database of r13 at SS (``make signoff-own``), and from a copy
+of the same script that reads the FF libraries instead, at FF. The rows from
+the pin are its ``insertion_min_ps``, ``insertion_mean_ps`` and
+``insertion_max_ps``, the driver row is its ``port_arrival_ps``, and the last
+row is its ``insertion_max_with_port_ps``.
 
 ============================== ============ ============
-r11, routed                    SS (ps)      FF (ps)
+r13, ``cpr_vt``, routed        SS (ps)      FF (ps)
 ============================== ============ ============
-earliest, from the pin         318.2        227.1
-mean, from the pin             337.1        242.8
-latest, from the pin           366.1        270.2
-skew                           47.9         43.1
+earliest, from the pin         304.4        213.8
+mean, from the pin             325.9        231.5
+latest, from the pin           347.6        248.1
+skew                           43.2         34.3
 modeled driver (BUFx4)         5.9          3.3
-latest, with the driver        372.0        273.5
+latest, with the driver        353.6        251.4
 ============================== ============ ============
 
-The latest sink at both corners is the clock pin of one SRAM
-(``u_pbuf.g_macro[5].ram.macro``). Among registers alone the latest is 362.1 ps
-at SS and 266.4 ps at FF. Before the clock check counted from the pin, it
-included the driver, and r11 recorded 372.0 ps that way.
+The latest sink is a register at both corners: a descriptor queue entry
+(``u_ingress.g_desc[6].entry[4]``) at SS and a row transform store
+(``u_itx_row.storage[7].stored[36]``) at FF. The earliest is a prediction
+buffer register (``u_pbuf.fo_p0[3]``) at both. The closed block ``cpr`` has the
+same tree and read 304.5 to 347.7 ps at SS. The clock check of the project
+counts from the pin (the plan, section Floorplan); the limit of 350 ps is met by
+2.4 ps on the recovered block and would be missed by 3.6 ps if the modeled
+driver were counted in.
 
 The port budgets below count from the mean clock arrival at the registers, so
 the chip clock tree should treat the ``clk`` pin as a sink whose insertion is
 that mean and balance it against the registers that exchange data with the
-block. In late arrivals, as in the table, the mean is 337.1 ps at SS and
-242.8 ps at FF. Sign-off takes the mean of the arrivals midway between early
+block. In late arrivals, as in the table, the mean is 325.9 ps at SS and
+231.5 ps at FF. Sign-off takes the mean of the arrivals midway between early
 and late, over the registers alone, and sets the budgets against the register
-nearest it. That mean is 314.5 ps at SS and 226.8 ps at FF from the pin
-(319.6 ps and 229.7 ps with the driver), and it is the one to use where the
-chip tree is balanced without derates. The chip driver on ``clk`` should be no
-weaker than the modeled BUFx4, because a slower edge at the pin adds to all of
-these figures.
+nearest it. That mean is 304.5 ps at SS and 216.6 ps at FF from the pin
+(309.6 ps and 219.5 ps with the driver, which are sign-off's own
+``clock_arrival`` figures of r13), and it is the one to use where the chip tree
+is balanced without derates. The chip driver on ``clk`` should be no weaker
+than the modeled BUFx4, because a slower edge at the pin adds to all of these
+figures.
 
-The Liberty models of vt01 carry the tree as clock tree paths on ``clk``, from
-287.8 to 344.1 ps at SS and from 207.6 to 255.9 ps at FF (rising edge). They
-come from the model writer on the Vt-recovered database and have not been
-compared sink by sink with the figures above.
+The Liberty models built from the recovered database of r13 carry the tree as
+clock tree paths on ``clk``: 276.2 ps (minimum) and 326.6 ps (maximum) at SS,
+and 196.2 ps and 234.9 ps at FF, for the rising edge. They lie 13 to 28 ps
+below the figures above, and the difference has not been traced (the model
+writer's treatment of the derates and of the SRAM clock pins was not
+checked), so the chip tree should be balanced to the table above.
 
 Port budgets
 ------------
@@ -153,7 +164,9 @@ so its tree inside the block gets the whole cycle. The minimum delays are 0 ps
 on all ports. In hold terms, the block assumes that an input holds until the
 mean clock arrival, and it holds each output at least that long. These
 constraints drive the inputs from a BUFx4_ASAP7_75t_R and load the outputs with
-5 fF. In r11 each port reaches its first or last register through one buffer.
+5 fF. In r13 the net of every signal port except the unread ``pd_last`` and
+``lvl_last`` joins the port to exactly one buffer, which the flow places beside
+the pin.
 
 The standalone SDC files of the views give the same budgets as plain numbers
 against the clock pin of the register nearest the mean. In scan shift each port
@@ -177,7 +190,7 @@ prediction buffer.
 
 The senders of motion compensation, the transform partition and the east-edge
 consumers must see the same reset in the same cycle, because each of them drops
-its own beats in flight (the interface specification, section Reset). In r11, a
+its own beats in flight (the interface specification, section Reset). In r13, a
 four-state simulation of the RTL (``scripts/reset_xcheck.py``) found no valid,
 ready or scan output unknown after reset.
 
@@ -186,8 +199,9 @@ Scan
 
 All 18,422 flip-flops are SDFH scan flops on eight chains, and the SRAMs and
 clock gates are not scanned. ``scan_en`` high makes the flops take their scan
-inputs and opens all clock gates. Shift runs at 200 MHz, and in r11 the shift
-mode met setup by 3,457 ps at SS and hold by 4.1 ps at FF.
+inputs and opens all clock gates. Shift runs at 200 MHz, and in r13 the shift
+mode of the recovered block met setup by 3,452 ps at SS and hold by 4.9 ps at
+FF.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. All scan ports are on
 M4 at the south end of the west edge:
@@ -195,8 +209,8 @@ M4 at the south end of the west edge:
 ===== ============== =============== ======= ==========================
 chain ``scan_in`` y  ``scan_out`` y  flops   stream at ``scan_out``
 ===== ============== =============== ======= ==========================
-0     11.148         11.436          2,302   as shifted in
-1     10.764         11.628          2,303   inverted
+0     11.148         11.436          2,303   inverted
+1     10.764         11.628          2,302   as shifted in
 2     10.860         11.532          2,303   inverted
 3     11.244         11.820          2,303   inverted
 4     10.476         11.916          2,302   as shifted in
@@ -210,14 +224,16 @@ An SDFH has only a QN output, so each stage inverts. Counting flops from
 and a value held in flop k leaves ``scan_out`` inverted L - k + 1 times. There
 are no other inverters on the chains, so a chain of odd length inverts the
 stream. For example, a 1 shifted into chain 1 appears at ``scan_out[1]`` as a 0
-after 2,303 shift cycles. The lengths were traced on the final netlist of r11
-with the chain trace of ``scripts/scan_shift.py``, whose Icarus shift of that
-netlist passed in r11.
+after 2,303 shift cycles. The lengths were traced on the final netlist of the
+recovered block of r13 with the chain trace of ``scripts/scan_shift.py``,
+whose Icarus shift of that netlist passed (64 or 65 checked cycles a chain, no
+mismatch and no unknown).
 
-Since r12, the flow reorders the chains by clock leaf once the tree is built.
-The chains keep their ports and stay at 2,302 or 2,303 flops, but the two
-shorter ones move (chains 1 and 4 in r12, at global routing). The test program
-must therefore take the lengths from the delivered netlist, and
+The flow reorders the chains by clock leaf once the tree is built (since r12).
+The chains keep their ports and stay at 2,302 or 2,303 flops, but which two are
+shorter depends on the build: chains 0 and 4 in r11, 1 and 4 in r12 and r13.
+The test program must
+therefore take the lengths from the delivered netlist, and
 ``scripts/scan_shift.py`` prints them.
 
 Power
@@ -225,7 +241,7 @@ Power
 
 ``VDD`` and ``VSS`` are pins on the two top strap layers of the block, and the
 chip power grid lands on them directly. The table gives these straps as found
-in the routed database of r11.
+in the abstract built from the recovered database of r13 (the same as in r11).
 
 ===== ========== ======== ======== ============== ==========================
 layer direction  width um pitch um straps         first centres, VDD and VSS
@@ -243,18 +259,21 @@ from bump rows 50 um apart. Each M9 strap gets one feed point, a 1.6 um square
 held at the ideal supply, at each row that crosses it. The rows are at y = 25,
 75 and 125 um, which gives 111 points on each rail
 (``scripts/power_sources.tcl``). The analysis runs at TT (0.7 V) with the
-activity of the workload run, 90.5 mW in all.
+activity of the workload run, 89.4 mW in all on the recovered block (sign-off
+of ``cpr_vt``, r13).
 
 ====== =========== ======= ========================
 rail   block drop  of 2 %  left for the chip grid
 ====== =========== ======= ========================
-VDD    11.1 mV     1.59 %  2.9 mV (0.41 %)
+VDD    11.0 mV     1.57 %  3.0 mV (0.43 %)
 VSS    10.0 mV     1.43 %  4.0 mV (0.57 %)
 ====== =========== ======= ========================
 
-Drops add down the hierarchy. The block drop is measured from its feed points,
-so the chip grid, from the bumps to each feed point, may drop only what is left
-of the 2 % budget, 2.9 mV on VDD and 4.0 mV on VSS (r11). The block figures
+The worst points are near x = 162 um, at y = 47.8 um on VDD (a prediction
+buffer register) and y = 43.7 um on VSS (a leaf clock buffer). Drops add down the hierarchy. The block drop is measured
+from its feed points, so the chip grid, from the bumps to each feed point, may
+drop only what is left of the 2 % budget, 3.0 mV on VDD and 4.0 mV on VSS
+(r13). The closed block ``cpr`` read 11.1 mV (1.58 %) on VDD. The block figures
 hold only for feeds at least this dense and at these rows. If the bump rows of
 the chip fall elsewhere over the block, the feed points must be moved and the
 analysis rerun.
@@ -264,14 +283,20 @@ SRAM timing view
 
 The ``fakeram_256x64`` Liberty of the kit has one typical corner (0.7 V, 25 C).
 The block uses it at SS and FF with twice the derate of the cells, 10 %, so the
-figures that depend on the timing of the SRAMs are estimates. In r11 they are:
+figures that depend on the timing of the SRAMs are estimates. On the recovered
+database of r13, with the derates and parasitics of sign-off, they are:
 
-* the paths into the SRAMs, with setup +171.4 ps at SS and hold +4.1 ps at FF
-  (within 0.1 ps of the block's worst hold, at ``scan_in[4]``)
-* the paths from their read data, with setup +450.0 ps and hold +203.0 ps at
-  SS
-* the power of the SRAMs, 44.1 mW of the 90.5 mW on the workload and
-  1.031 mW of the 1.351 mW TT leakage, and through the power the IR drop
+* the paths into the SRAMs, from the prediction buffer's port registers: setup
+  +110.3 ps at SS (+470.4 ps at FF), hold +116.7 ps at SS and +21.2 ps at FF
+* the paths from their read data to the capture registers: setup +429.9 ps at
+  SS and +551.7 ps at FF, hold +196.9 ps at SS and +190.4 ps at FF
+* the power of the SRAMs, 44.1 mW of the 89.4 mW on the workload and
+  1.031 mW of the 1.300 mW TT leakage, and through the power the IR drop
+
+The path figures come from a separate OpenSTA session on that database, one
+corner loaded, with the function SDC and the routed SPEF; the block's worst
+setup and hold are sign-off's (+10.5 ps at SS, +4.9 ps at FF), and no SRAM path
+is near them.
 
 The clock figures depend on this view only through the clock pin capacitance of
 the SRAMs.
@@ -306,35 +331,29 @@ The models are written from the function SDC without the driving cell on
 source latency set to zero. With ``scan_en`` held low as in function, that pin
 has no arc in the models.
 
-vt01 built all of the views on a copy of the routed database of r11 in 5.2
-minutes. The recovered block keeps the placement, wires and clock tree of r11
-and changes only the threshold voltage of 19,444 cells. It met setup by 7.7 ps
-at SS and hold by 4.2 ps at FF, kept the slew miss of r11 and cut the TT
-leakage to 1.304 mW, and ``make check-views`` passed. The views were not read
-by a top level, and no tool read the shift SDC back.
+On the recovered database of r13, ``make views`` built every view in 3.5
+minutes at a peak of 3.6 GB, and ``make check-views`` passed: its self-test
+caught each of its bad inputs, and the abstract, both models and the netlist
+agree on all 426 signal pins. The recovered block keeps the placement, wires
+and clock tree of the closed block and changes only the threshold voltage of
+19,544 cells. It met setup by 10.5 ps at SS and hold by 4.9 ps at FF in
+sign-off, and its TT leakage is 1.300 mW against 1.348 mW. The views were not
+read by a top level, and no tool read the shift SDC back.
 
 Known misses
 ------------
 
-As of r11, the block misses three targets.
+The block misses one target of the requirements, its size.
 
 =============== ===================================== ============ =====
 target          measured                              limit        run
 =============== ===================================== ============ =====
-slew            0.373 ns at FF, over the limit at 46  0.32 ns      r11
-                pins at SS and TT and at 69 at FF
-clock insertion 366.1 ps from the pin at SS, 372.0 ps 350 ps       r11
-                with the modeled driver
-size            134,739 placed cells                  about 50,000 r11
+size            120,951 placed cells other than taps, about 50,000 r13
+                fill and decaps
 =============== ===================================== ============ =====
 
-The slew misses are all loads of two nets (``net17709`` with 100 AO21 inputs
-near the west edge, and ``net19659`` with 94 loads), each driven by one BUFx10
-that placement added. ``make eco`` repaired them on the database of r11, but
-its router worked through the whole die and was stopped, so no routed result
-exists yet. The far corner is about 430 um of wire from the clock pin, and the
-tree needs about seven levels below its root (the specification, section
-Floorplan). The scan reorder of r12 took the block to 120,951 cells at global
-routing, which has not been routed in detail or signed off. The scan reorder
-and the ECO both start from the placement of r11 and leave the pins where they
-are.
+The requirements' figure is an estimate, and sign-off's own size bar
+(150,000) passes. The plan, section Size and outline, gives the count by unit.
+Clock insertion meets its 350 ps from the pin by 2.4 ps only (above), so a
+chip tree that is balanced to the latest sink has little to spare on this
+block.

@@ -181,11 +181,47 @@ placement, pins, pin order, outline and the clock tree. Our own checks passed
 on it too (insertion 304.4 to 347.6 ps from the pin), and ``make vt-own``
 found TT leakage of 1.2999 mW, below the closed block's 1.3475 mW.
 
+Views
+-----
+
+``make check-views`` (which builds the views first) on r13's recovered
+database, with the scripts of c66e269, built every view in 3.5 minutes at a
+peak of 3.6 GB (two sessions side by side, ``make -j2``)::
+
+    cpr.gds 158.5 MB, cpr.v 15.2 MB, cpr_SS.spef and cpr_FF.spef 188.1 MB,
+    cpr.lef 70.1 kB, cpr_SS.lib 332.6 kB, cpr_FF.lib 332.2 kB,
+    cpr_func.sdc 181.5 kB, cpr_shift.sdc 208.1 kB
+    SELF-TEST PASS
+    VIEWS PASS
+
+The abstract's 426 signal pins match the routed database's ports in layer and
+rectangle, one for one (a comparison script run by hand, not part of the
+flow), and its supply pins are the 14 VDD and 15 VSS straps on M8 and 37 of
+each on M9. The models' clock tree paths on ``clk`` (rising edge) are 276.2 to
+326.6 ps at SS and 196.2 to 234.9 ps at FF.
+
+Figures for the integration notes
+---------------------------------
+
+Read by hand on the recovered database, each in an OpenROAD session of its own
+with one corner's libraries, the function SDC and the routed SPEF:
+
+* clock, ``scripts/clock_report.tcl`` and a copy of it that reads the FF
+  libraries: 304.4 / 325.9 / 347.6 ps from the pin at SS (skew 43.2 ps) and
+  213.8 / 231.5 / 248.1 ps at FF (skew 34.3 ps); the chip driver's arrival is
+  5.9 ps at SS and 3.3 ps at FF
+* the mean over the registers of the arrival midway between early and late,
+  from the pin: 304.5 ps at SS and 216.6 ps at FF (309.6 and 219.5 ps with the
+  driver, as sign-off's ``clock_arrival`` figures)
+* SRAM paths: into the SRAMs setup +110.3 ps at SS and hold +21.2 ps at FF;
+  from the read data setup +429.9 ps at SS and hold +190.4 ps at FF
+* the net of each signal port but ``pd_last`` and ``lvl_last`` (unread) joins
+  it to exactly one buffer
+
 Not run
 -------
 
-``make signoff`` of the final commit has not been run from a clean checkout.
-The ECO stage, the two sign-off runs, our own checks and the Vt recovery were
-run by hand on r13's databases with the scripts of 1926689, in the order that
-``make signoff`` now runs them. The hand-off views were not rebuilt from this
-recovered database (``make views`` was tried on r11's, run vt01).
+``make signoff`` of the final commit has not been run from a clean checkout
+within this record. The ECO stage, the two sign-off runs, our own checks and
+the Vt recovery were run by hand on r13's databases with the scripts of
+1926689, in the order that ``make signoff`` now runs them.
