@@ -200,6 +200,19 @@ flow), and its supply pins are the 14 VDD and 15 VSS straps on M8 and 37 of
 each on M9. The models' clock tree paths on ``clk`` (rising edge) are 276.2 to
 326.6 ps at SS and 196.2 to 234.9 ps at FF.
 
+Release bars
+------------
+
+``signoff run signoff/cpr.toml --release`` on the closed block of r13 (the
+configuration of c66e269, beside the first stages of r16), 50 minutes::
+
+    SIGNOFF PASS cpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It gave the figures of the recorded run (setup +10.4 ps, hold +5.2 ps, power
+90.1 mW), and its record check passed all 17 items against
+``runs/signoff.csv``. The release bars were not run on ``cpr_vt`` of r13, since
+the detailed routing of r16 needs the machine's memory.
+
 Figures for the integration notes
 ---------------------------------
 

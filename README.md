@@ -84,9 +84,9 @@ What is still open:
   repeated r12 to the cell; the ECO stage, the whole sign-off runs and the
   Vt recovery were run on r13's routed block with the scripts of 1926689,
   which are this commit's.
-- The hand-off views (`make views`) were built and checked on run r11's
-  recovered database (`runs/vt01.rst`), not yet on r13's, and the integration
-  notes still give r11's figures. No release has been declared.
+- The hand-off views were built from r13's recovered database and
+  `make check-views` passed (`runs/r13.rst`, section Views); the integration
+  notes give r13's figures. No release has been declared.
 - The 8x8 latency is exactly at its bound of 40 cycles.
 - Detailed routing takes about 3 hours 20 minutes and 45.7 GB on eight
   threads (r13), nearly all of the machine's memory, so nothing else of size
@@ -120,8 +120,11 @@ on one of 1926689 beside two whole sign-off runs.
 4. `make vt`: the Vt recovery (`flow/vt_eco.tcl`) on a copy of the closed
    block, the level `cpr_vt` (`signoff/cpr_vt.toml`), then its whole sign-off
    run and our own checks on it, with its own Vt targets (`make vt-own`).
+5. `make check-views`: the hand-off views of the recovered block, built and
+   checked (below).
 
-The last lines give each level's verdicts. Our own checks are:
+The last lines give each level's verdicts and the views' result.
+`make release` then runs `signoff run --release` on each level's databases. Our own checks are:
 
 | check | script | judges |
 |---|---|---|
