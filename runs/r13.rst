@@ -52,6 +52,14 @@ fourth                47        20.3 min   44.6 GB
 fifth to eighth       11, 5, 5, 0  22.4 min  44.6 GB
 ===================== ========= ========== ==========
 
+The router's own lines (DRT-0267) show where the memory sits. After pin
+access and the guides it holds 3.9 GB; at the end of the first pass 37.8 GB,
+and from the fourth pass on, with 47 markers or fewer left and little to
+route, still 39.5 GB. The memory therefore stays with the routed design inside
+the router once the first pass has routed every net, and is not the working
+space of a pass, which fits the same peak at eight and at twelve threads. What
+in the router's model holds it was not traced further.
+
 ECO stage
 ---------
 
