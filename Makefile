@@ -18,7 +18,7 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_SYNTH)'
 ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-timing scan-hops detail-place cts route final eco signoff signoff-command signoff-own signoff-selftest ci check-floorplan early signoff-function clean-flow
+.PHONY: synth floorplan place place-timing scan-hops detail-place cts route final eco signoff signoff-level-cpr signoff-level-cpr_vt signoff-command signoff-own signoff-selftest ci check-floorplan early signoff-function clean-flow
 
 synth:
 	$(ORFS_SYNTH) synth
@@ -83,26 +83,49 @@ early:
 
 # Sign-off of the closed block, the routed database after the ECO stage, and of its Vt
 # recovery (flow/handoff.mk): the signoff command and our own checks on each level, then the
-# hand-off views built from the recovered database and checked. Every part runs, any failure
-# fails the whole, and the last lines give each level's verdict.
+# hand-off views built from the recovered database and checked. The two levels run side by
+# side, each in its own log, with seven threads each so that the two fit the machine's cores.
+# Every part runs, any failure fails the whole, and the last lines give each level's verdict.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_LEVEL_THREADS ?= 7
 OWN_CHECKS = scan reset clock vt utilization
 OWN_RESULTS ?= $(ECO)
 OWN_LEVEL ?= cpr
 
 signoff: eco
+	@mkdir -p build/signoff build/own; status=0; \
+	rm -f build/signoff/cpr.log build/signoff/cpr_vt.log build/own/*/verdicts.txt build/own/views.txt; \
+	$(MAKE) --no-print-directory signoff-level-cpr SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) \
+	  > build/signoff/level-cpr.log 2>&1 & cpr_job=$$!; \
+	$(MAKE) --no-print-directory signoff-level-cpr_vt SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) \
+	  > build/signoff/level-cpr_vt.log 2>&1 & vt_job=$$!; \
+	wait $$cpr_job || status=1; wait $$vt_job || status=1; \
+	cat build/signoff/level-cpr.log build/signoff/level-cpr_vt.log; \
+	for level in cpr cpr_vt; do \
+	  grep -h "^SIGNOFF" build/signoff/$$level.log 2>/dev/null || { echo "FAIL  $$level: no verdict"; status=1; }; \
+	done; \
+	for level in cpr cpr_vt; do \
+	  grep -h "^[A-Z]* " build/own/$$level/verdicts.txt 2>/dev/null || { echo "FAIL  $$level: own checks not run"; status=1; }; \
+	done; \
+	cat build/own/views.txt 2>/dev/null || { echo "FAIL  views not checked"; status=1; }; \
+	exit $$status
+
+# One level's part of make signoff
+signoff-level-cpr:
 	@status=0; \
 	$(MAKE) signoff-command || status=1; \
 	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+signoff-level-cpr_vt:
+	@status=0; \
 	if $(MAKE) vt; then \
 	  $(MAKE) vt-signoff || status=1; \
 	  $(MAKE) signoff-own OWN_RESULTS=$(VT) OWN_LEVEL=cpr_vt || status=1; \
 	  $(MAKE) vt-own || status=1; \
 	  if $(MAKE) check-views; then views=PASS; else views=FAIL; status=1; fi; \
 	else echo "FAIL  cpr_vt not built"; views=FAIL; status=1; fi; \
-	grep -h "^SIGNOFF" build/signoff/cpr.log build/signoff/cpr_vt.log; \
-	for level in cpr cpr_vt; do grep -h "^[A-Z]* " build/own/$$level/verdicts.txt; done; \
-	echo "$$views  views built and their ports agree (make check-views)"; \
+	mkdir -p build/own; echo "$$views  views built and their ports agree (make check-views)" > build/own/views.txt; \
 	exit $$status
 
 signoff-command:
@@ -110,6 +133,7 @@ signoff-command:
 	signoff run signoff/cpr.toml --out build/signoff/cpr -j $(SIGNOFF_THREADS) 2>&1 | tee build/signoff/cpr.log; \
 	exit $${PIPESTATUS[0]}
 
+signoff-own: export CPR_OWNSIM = $(CURDIR)/build/ownsim/$(OWN_LEVEL)
 signoff-own:
 	@mkdir -p build/own/$(OWN_LEVEL); status=0; rm -f build/own/$(OWN_LEVEL)/verdicts.txt; \
 	for check in $(OWN_CHECKS); do \

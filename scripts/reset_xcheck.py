@@ -3,6 +3,7 @@
 import argparse
 import filecmp
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -11,7 +12,8 @@ import time
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
-BUILD = REPO / "build" / "ownsim"
+# Each level's checks get their own folder (CPR_OWNSIM), so that two levels can run side by side
+BUILD = Path(os.environ.get("CPR_OWNSIM", REPO / "build" / "ownsim"))
 MODELS = REPO / "scripts" / "xcheck_cells.v"
 BENCH = REPO / "tb" / "cpr_xcheck_tb.v"
 BAD_INPUTS = REPO / "tests" / "cases" / "own"

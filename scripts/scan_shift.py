@@ -11,7 +11,8 @@ import time
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
-BUILD = REPO / "build" / "ownsim"
+# Each level's checks get their own folder (CPR_OWNSIM), so that two levels can run side by side
+BUILD = Path(os.environ.get("CPR_OWNSIM", REPO / "build" / "ownsim"))
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 MODELS = REPO / "scripts" / "xcheck_cells.v"
 BENCH = REPO / "scripts" / "scan_shift_tb.v"
