@@ -65,6 +65,12 @@ r15   32d0e0b    global route,    -11.6     -11.6     15.0    0                 
       fanout 64  repaired
 r15   32d0e0b    clock tree,      -15.6     -15.6     15.0                      not read   not read
       fanout 80  repaired
+r17   32d0e0b    clock tree,      +0.6      0         15.0                      not read   not read
+      dcd5551    repaired
+r17   32d0e0b    global route,    +1.5      0         15.0    0                 not read   not read
+      dcd5551    repaired
+r17   32d0e0b    detailed route,                                          31286
+      dcd5551    first pass
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
@@ -78,7 +84,8 @@ The r06 figures were first read without the clock wires and are not repeated
 here (see its correction). Run r08 is a study of clock trees on the r05
 placement and has its own table.
 
-Records: ``r01.rst`` to ``r15.rst``. Runs r10, r11 and r13 are built from a
+Records: ``r01.rst`` to ``r15.rst`` and ``r17.rst``; run r16 was lost with
+its machine in detailed routing (``r17.rst``). Runs r10, r11 and r13 are built from a
 clean checkout, r10 with the flow of 6446b49, r11 with that of dedac28 and
 r13 with that of 6b17cde; their repair aims at a 25 ps setup margin and a
 15 ps hold margin, so WNS and hold are the flow's figures at the slow and fast
@@ -88,7 +95,10 @@ scan chains reordered by clock leaf after the tree, and r13 repeated it to the
 cell through global routing. Runs r14 and r15 are trials on r12's and r11's
 placements, judged at the tree stage and global routing: r14 the clock tree,
 r15 a fanout limit in the SDC (64 and 80) and the rotation of the scan chains,
-whose tree stage read -50.0 ps at a chain's end before the rotation.
+whose tree stage read -50.0 ps at a chain's end before the rotation. Run r17
+is a clean build of dcd5551 (r13's flow) on another machine, stopped after the
+first pass of detailed routing, which it ended on r13's markers; it also
+measures the router on fourteen threads.
 
 The layout picture ``placed.png`` is made by ``scripts/picture.tcl`` and
 ``scripts/picture.py`` from r13's placed database (the same as r11's). It

@@ -79,18 +79,26 @@ What is still open:
   M7 with a wide trunk), the fanout limit and the rotation of the scan chains
   of run r15 were judged at the tree stage and global routing only. r13 met
   its targets without them, so they are not in the flow.
-- `make signoff` of this commit has not been run from a clean checkout. Its
-  flow to the routed block is that of 6b17cde, which r13 built and which
-  repeated r12 to the cell; the ECO stage, the whole sign-off runs and the
-  Vt recovery were run on r13's routed block with the scripts of 1926689,
-  which are this commit's.
+- `make signoff` has not yet run to its end from a clean checkout. Run r17
+  (`make signoff` of dcd5551 in a fresh clone) repeated r13 through the first
+  pass of detailed routing: the same hold buffers (1,644 and 180), the same
+  882,741 um of global wire and the same 31,286 router markers. It was
+  stopped there because on its machine the router ran 1.8 times slower than
+  on r13's, so the whole build would have taken about 8.7 hours. The ECO
+  stage, the two sign-off runs and the Vt recovery were run on r13's routed
+  block by hand, in the order that `make signoff` runs them
+  (`runs/r13.rst`).
 - The hand-off views were built from r13's recovered database and
   `make check-views` passed (`runs/r13.rst`, section Views); the integration
   notes give r13's figures. No release has been declared.
 - The 8x8 latency is exactly at its bound of 40 cycles.
-- Detailed routing takes about 3 hours 20 minutes and 45.7 GB on eight
-  threads (r13), nearly all of the machine's memory, so nothing else of size
-  can run beside it.
+- Detailed routing takes about 3 hours 20 minutes and 44.6 GB on eight
+  threads on r13's machine, and its first pass alone 86 minutes on r17's.
+  On fourteen threads the first pass took 57 minutes with the same markers
+  and 0.6 GB more (`runs/r17.rst`). The memory is held by the routed design,
+  about 40 GB for 120,291 nets, so nothing else of size can run beside the
+  router, and the count stays at eight until the later passes' peak is
+  measured on more threads.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -103,8 +111,9 @@ sign-off command's early constraint check on the placed database and
 `scripts/check_floorplan.py`, which holds the placed design to the floorplan
 and scan targets. CI places in `build/ci` without the timing- and
 routability-driven modes of global placement, which neither check reads. It
-took 11 minutes on a clean clone of ef2a253 with an empty HOME, and 15 minutes
-on one of 1926689 beside two whole sign-off runs.
+took 11 minutes on a clean clone of ef2a253 with an empty HOME, 15 minutes
+on one of 1926689 beside two whole sign-off runs, and 19 minutes on one of
+dcd5551 beside the synthesis and placement of run r17.
 
 `make signoff` builds and signs off both levels. Each stage is saved under
 `build/flow`, and a stage is redone when its inputs are newer:
@@ -117,13 +126,16 @@ on one of 1926689 beside two whole sign-off runs.
    `build/flow/results/asap7/cpr/eco`. This is the closed block, `cpr`.
 3. The whole `signoff run signoff/cpr.toml` on it, then our own checks
    (`make signoff-own`).
-4. `make vt`: the Vt recovery (`flow/vt_eco.tcl`) on a copy of the closed
-   block, the level `cpr_vt` (`signoff/cpr_vt.toml`), then its whole sign-off
-   run and our own checks on it, with its own Vt targets (`make vt-own`).
+4. Beside step 3, `make vt`: the Vt recovery (`flow/vt_eco.tcl`) on a copy
+   of the closed block, the level `cpr_vt` (`signoff/cpr_vt.toml`), then its
+   whole sign-off run and our own checks on it, with its own Vt targets
+   (`make vt-own`).
 5. `make check-views`: the hand-off views of the recovered block, built and
    checked (below).
 
-The last lines give each level's verdicts and the views' result.
+Steps 3 and 4 run side by side on seven threads each, each level writing its
+own log (`build/signoff/level-cpr.log`, `level-cpr_vt.log`). The last lines
+give each level's verdicts and the views' result.
 `make release` then runs `signoff run --release` on each level's databases. Our own checks are:
 
 | check | script | judges |
