@@ -112,8 +112,9 @@ sign-off command's early constraint check on the placed database and
 and scan targets. CI places in `build/ci` without the timing- and
 routability-driven modes of global placement, which neither check reads. It
 took 11 minutes on a clean clone of ef2a253 with an empty HOME, 15 minutes
-on one of 1926689 beside two whole sign-off runs, and 19 minutes on one of
-dcd5551 beside the synthesis and placement of run r17.
+on one of 1926689 beside two whole sign-off runs, 19 minutes on one of
+dcd5551 beside the synthesis and placement of run r17, and 18 minutes on one
+of c67df55 alone, on r17's machine.
 
 `make signoff` builds and signs off both levels. Each stage is saved under
 `build/flow`, and a stage is redone when its inputs are newer:
