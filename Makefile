@@ -12,7 +12,12 @@ PLACED = $(RESULTS)/3_3_place_gp.odb
 DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# glibc's allocator asks for transparent huge pages on its heaps (the machine gives them only
+# where asked, THP 'madvise'). The router holds about 40 GB of small objects; the setting
+# changes run time and memory only, never a result (run r18 measures both)
+FLOW_ENV = GLIBC_TUNABLES=glibc.malloc.hugetlb=1
+
+ORFS_BASE = $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
   $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
 ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_SYNTH)'
@@ -38,9 +43,10 @@ detail-place: synth
 cts: detail-place
 	$(ORFS) CORNERS='slow fast' cts
 
-# Routing takes most of the run. Eight threads leave memory headroom on a 48 GiB machine
-# (twelve peaked at 47.2 GB in detailed routing), and the count is pinned so runs repeat
-ROUTE_THREADS ?= 8
+# Routing takes most of the run. The router's memory is held by the routed design, not by its
+# threads: its first pass peaked at 40.3 GB on eight threads and 40.8 GB on fourteen, with the
+# same markers at every tenth and 1.52 times faster (run r17). The count is pinned so runs repeat
+ROUTE_THREADS ?= 14
 
 route: cts
 	$(ORFS) CORNERS='slow fast' NUM_CORES=$(ROUTE_THREADS) route
