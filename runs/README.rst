@@ -71,6 +71,12 @@ r17   32d0e0b    global route,    +1.5      0         15.0    0                 
       dcd5551    repaired
 r17   32d0e0b    detailed route,                                          31286
       dcd5551    first pass
+r18   32d0e0b    clock tree,      +0.6      0         15.0                      not read   not read
+      b50a33c    repaired
+r18   32d0e0b    global route,    +1.5      0         15.0    0                 not read   not read
+      b50a33c    repaired
+r18   32d0e0b    detailed route,                                          0
+      b50a33c    eight passes
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
@@ -84,7 +90,7 @@ The r06 figures were first read without the clock wires and are not repeated
 here (see its correction). Run r08 is a study of clock trees on the r05
 placement and has its own table.
 
-Records: ``r01.rst`` to ``r15.rst`` and ``r17.rst``; run r16 was lost with
+Records: ``r01.rst`` to ``r15.rst``, ``r17.rst`` and ``r18.rst``; run r16 was lost with
 its machine in detailed routing (``r17.rst``). Runs r10, r11 and r13 are built from a
 clean checkout, r10 with the flow of 6446b49, r11 with that of dedac28 and
 r13 with that of 6b17cde; their repair aims at a 25 ps setup margin and a
@@ -98,7 +104,11 @@ r15 a fanout limit in the SDC (64 and 80) and the rotation of the scan chains,
 whose tree stage read -50.0 ps at a chain's end before the rotation. Run r17
 is a clean build of dcd5551 (r13's flow) on another machine, stopped after the
 first pass of detailed routing, which it ended on r13's markers; it also
-measures the router on fourteen threads.
+measures the router on fourteen threads. Run r18 is a clean build of b50a33c
+(r13's flow, the router on fourteen threads) on r17's machine, which
+repeated r13's markers through every pass of detailed routing and was
+stopped after it (6 hours 10 minutes from the start); ``make signoff`` is to resume
+from its routed database.
 
 The layout picture ``placed.png`` is made by ``scripts/picture.tcl`` and
 ``scripts/picture.py`` from r13's placed database (the same as r11's). It

@@ -79,26 +79,29 @@ What is still open:
   M7 with a wide trunk), the fanout limit and the rotation of the scan chains
   of run r15 were judged at the tree stage and global routing only. r13 met
   its targets without them, so they are not in the flow.
-- `make signoff` has not yet run to its end from a clean checkout. Run r17
-  (`make signoff` of dcd5551 in a fresh clone) repeated r13 through the first
-  pass of detailed routing: the same hold buffers (1,644 and 180), the same
-  882,741 um of global wire and the same 31,286 router markers. It was
-  stopped there because on its machine the router ran 1.8 times slower than
-  on r13's, so the whole build would have taken about 8.7 hours. The ECO
-  stage, the two sign-off runs and the Vt recovery were run on r13's routed
-  block by hand, in the order that `make signoff` runs them
-  (`runs/r13.rst`).
+- `make signoff` has not yet run to its end from a clean checkout. Run r18
+  (`make signoff THREADS=14` of b50a33c in a fresh clone, the router on
+  fourteen threads) repeated r13 through detailed routing: the same hold
+  buffers (1,644 and 180), the same 882,741 um of global wire, and r13's
+  router markers pass by pass down to none, in 4 hours 31 minutes (`runs/r18.rst`). It
+  was stopped after detailed routing so that it would end within the time a
+  run has, and the rest of `make signoff` (the ECO stage, both levels'
+  sign-off runs and own checks, the Vt recovery and the views) is to resume
+  from its routed database. Until then the ECO stage, the two sign-off runs
+  and the Vt recovery stand as run on r13's routed block by hand, in the
+  order that `make signoff` runs them (`runs/r13.rst`).
 - The hand-off views were built from r13's recovered database and
   `make check-views` passed (`runs/r13.rst`, section Views); the integration
   notes give r13's figures. No release has been declared.
 - The 8x8 latency is exactly at its bound of 40 cycles.
 - Detailed routing takes about 3 hours 20 minutes and 44.6 GB on eight
-  threads on r13's machine, and its first pass alone 86 minutes on r17's.
-  On fourteen threads the first pass took 57 minutes with the same markers
-  and 0.6 GB more (`runs/r17.rst`). The memory is held by the routed design,
-  about 40 GB for 120,291 nets, so nothing else of size can run beside the
-  router, and the count stays at eight until the later passes' peak is
-  measured on more threads.
+  threads on r13's machine, and 4 hours 31 minutes on fourteen threads on r18's, where
+  it peaked at 46.5 GB with 1.25 GB of the machine's 48.3 GB left and no swap
+  used (`runs/r18.rst`). The memory is held by the routed design, about 40 GB
+  for 120,291 nets, so nothing else of size can run beside the router. The
+  Makefile's request for huge pages (b50a33c) made the router no faster and
+  may cost about 2 GB of that peak; it is to come out once the build of
+  b50a33c has been signed off.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -113,8 +116,9 @@ and scan targets. CI places in `build/ci` without the timing- and
 routability-driven modes of global placement, which neither check reads. It
 took 11 minutes on a clean clone of ef2a253 with an empty HOME, 15 minutes
 on one of 1926689 beside two whole sign-off runs, 19 minutes on one of
-dcd5551 beside the synthesis and placement of run r17, and 18 minutes on one
-of c67df55 alone, on r17's machine.
+dcd5551 beside the synthesis and placement of run r17, 18 minutes on one
+of c67df55 alone, and 20 minutes on one of b50a33c beside the synthesis and
+placement of run r18, on r17's machine.
 
 `make signoff` builds and signs off both levels. Each stage is saved under
 `build/flow`, and a stage is redone when its inputs are newer:
