@@ -131,8 +131,8 @@ r13's closed block. Fill cells followed, and the filled database
 (``5_route.odb``) was written at 23:25, 6 hours 10 minutes after the start.
 make then began the ECO stage, and was stopped (SIGTERM to its process
 group) at 23:26 in the ECO stage's first step, since the rest of the run,
-about 70 minutes by r13's times, would not have ended within the session's
-time. The ECO stage's target had not been written, so a second
+about 70 minutes by r13's times, would not have ended within the time the
+run had. The ECO stage's target had not been written, so a second
 ``make signoff`` in the same clone redoes that stage from the start, on the
 routed database that this run left in its build folder.
 
