@@ -8,10 +8,16 @@ and chroma partition on its east edge. It runs on the single clock ``clk`` at
 943 ps and holds eight ``fakeram_256x64`` SRAMs against its south edge. This
 note is for the chip team that places, clocks, powers and tests it.
 
-Figures come from run r13, the frozen RTL routed to GDS, and from its
-Vt-recovered database ``cpr_vt``, which is the one handed over, unless another
-run is named. Both the closed block and the recovered one ended the whole
-sign-off run in SIGNOFF PASS (r13). The one target still missed, the size, is
+The block handed over is release 1.0, commit b50a33c, as run r18 built it
+from a clean checkout with ``make signoff``: the closed block ``cpr`` and its
+Vt-recovered database ``cpr_vt``, which is the one handed over, both ended the
+whole sign-off run in SIGNOFF PASS, and ``signoff run --release`` passed on
+both. Figures come from run r13, the same flow on the frozen RTL, unless
+another run is named. r18 gave the same figures wherever both runs read
+them: sign-off's figures, our clock, Vt and utilization checks, and the
+views' check. The figures that were read by hand on r13 (the clock at FF, the
+SRAM paths, the abstract's pins against the routed ports, the models' clock
+paths) were not read again on r18. The one target still missed, the size, is
 listed at the end.
 
 Outline and pins
@@ -338,7 +344,8 @@ agree on all 426 signal pins. The recovered block keeps the placement, wires
 and clock tree of the closed block and changes only the threshold voltage of
 19,544 cells. It met setup by 10.5 ps at SS and hold by 4.9 ps at FF in
 sign-off, and its TT leakage is 1.300 mW against 1.348 mW. The views were not
-read by a top level, and no tool read the shift SDC back.
+read by a top level, and no tool read the shift SDC back. On the recovered
+database of r18 (release 1.0), ``make check-views`` passed in the same way.
 
 Known misses
 ------------

@@ -77,12 +77,16 @@ r18   32d0e0b    global route,    +1.5      0         15.0    0                 
       b50a33c    repaired
 r18   32d0e0b    detailed route,                                          0
       b50a33c    eight passes
+r18   32d0e0b    routed, ECO,     +10.4     0         5.2                 0     17,787     120,951
+      b50a33c    signoff run
+r18   32d0e0b    Vt recovery,     +10.5     0         4.9                 0     17,787     120,951
+      b50a33c    signoff run
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
 global-route row, where it is the global router's. Area and cells are those
-of the placed standard cells with taps and without fill, except in the last
-row, which gives the sign-off command's timing with extracted parasitics and
+of the placed standard cells with taps and without fill, except in the rows
+of sign-off runs, which give the sign-off command's timing with extracted parasitics and
 cell area, and the cells counted by ``scripts/own_metric.py vt`` (no taps,
 fill or decaps). Before r06 the clock
 is ideal, and from r06 on it is propagated with clock wires estimated on M5.
@@ -107,8 +111,9 @@ first pass of detailed routing, which it ended on r13's markers; it also
 measures the router on fourteen threads. Run r18 is a clean build of b50a33c
 (r13's flow, the router on fourteen threads) on r17's machine, which
 repeated r13's markers through every pass of detailed routing and was
-stopped after it (6 hours 10 minutes from the start); ``make signoff`` is to resume
-from its routed database.
+stopped after it (6 hours 10 minutes from the start). ``make signoff`` was
+then resumed in the same build folder and ran to its end, with the same
+figures as r13 on both levels; b50a33c is release 1.0.
 
 The layout picture ``placed.png`` is made by ``scripts/picture.tcl`` and
 ``scripts/picture.py`` from r13's placed database (the same as r11's). It

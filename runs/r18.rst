@@ -136,23 +136,187 @@ run had. The ECO stage's target had not been written, so a second
 ``make signoff`` in the same clone redoes that stage from the start, on the
 routed database that this run left in its build folder.
 
+Resumed
+-------
+
+``make signoff THREADS=14`` again in the same clone and build folder, on the
+same machine (up since 11:35, before the first start, so nothing in its cache
+folder was lost), started at 23:49:57, 24 minutes after the stop. A dry run first showed
+that the flow stages up to routing had nothing to do. make then ran the rest
+and ended with exit 0 at 01:42:41, in 1 hour 53 minutes:
+
+======================================= ================= ===========
+step                                    time              r13
+======================================= ================= ===========
+ECO stage, with fill, extraction, GDS   23:50 to 00:05,   9.6 min
+                                        15.2 min
+``cpr``: whole ``signoff run``          00:05 to 01:03,   31 min
+                                        57.8 min          (8 threads,
+                                                          by hand)
+``cpr``: own checks                     01:03 to 01:13
+``cpr_vt``: Vt recovery, fill, GDS      00:05 to 00:21,   11.8 min
+                                        15.8 min          (recovery
+                                                          alone)
+``cpr_vt``: whole ``signoff run``       00:21 to 01:15,
+                                        53.8 min
+``cpr_vt``: own checks, ``vt-own``      01:15 to 01:30
+views, built and checked                01:30 to 01:43,   3.5 min
+                                        12.5 min          (``-j2``,
+                                                          alone)
+======================================= ================= ===========
+
+The two levels ran side by side on seven threads each, as ``make signoff``
+runs them. The views were built one session after another, beside the two
+``--record`` runs below, and were not timed alone.
+
+ECO stage
+~~~~~~~~~
+
+The stage read the routed block as r13's did and changed nothing
+(``5_2_eco.log``)::
+
+    worst slack max 10.42
+    worst slack min 1.66
+    ECO: 0 cells added, 0 resized or moved, 0 nets to route again
+
+Its 15.2 minutes split, by the files' times, into extraction of the routed
+block 2.5, repair 5.6, fill 1.5, the final report with its extraction 4.0 and
+GDS 1.1 minutes; it peaked at 3.4 GB (the report). r13's record gives no split
+of its 9.6 minutes, so the difference was not traced.
+
+Verdicts
+~~~~~~~~
+
+The last lines of ``make signoff``::
+
+    SELF-TEST PASS
+    VIEWS PASS
+    SIGNOFF PASS cpr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cpr_vt: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  cpr scan
+    PASS  cpr reset
+    PASS  cpr clock
+    PASS  cpr vt
+    PASS  cpr utilization
+    PASS  cpr_vt scan
+    PASS  cpr_vt reset
+    PASS  cpr_vt clock
+    PASS  cpr_vt vt
+    PASS  cpr_vt utilization
+    PASS  views built and their ports agree (make check-views)
+
+Lock is not applicable because the clone had no locked limits beside it to
+compare; ``signoff lock`` passed on the project's own checkout.
+Each level's record check compared the run with ``runs/signoff.csv`` as
+committed (r13's figures) and passed all 17 items.
+
+Figures
+~~~~~~~
+
+Each figure below that r13's record gives is the same there to the digits
+shown, and the 15 figures of each level in ``runs/signoff.csv`` are the same
+to every digit the file holds (below). The sign-off figures are from each
+run's ``report.json``, the clock, Vt and utilization figures from our own
+checks' logs.
+
+=========================== ================= =================
+figure                      ``cpr``           ``cpr_vt``
+=========================== ================= =================
+setup at SS, func           +10.4 ps          +10.5 ps
+hold at FF, func            +5.2 ps           +4.9 ps
+hold at SS, func            +33.9 ps          +33.9 ps
+setup at SS, shift          +3,456 ps         +3,452 ps
+clock slew at TT            42.6 ps           42.5 ps
+clock insertion from the    304.5 / 325.9 /   304.4 / 325.9 /
+pin at SS, min / mean / max 347.7 ps          347.6 ps
+with the chip's driver      310.4 to 353.6 ps 310.4 to 353.6 ps
+skew (own check)            43.2 ps           43.2 ps
+static IR drop, VDD         1.58 % (11.1 mV)  1.57 % (11.0 mV)
+power on the workload       90.1 mW           89.4 mW
+(SRAMs)                     (44.1 mW)         (44.1 mW)
+placed cells                120,951           120,951
+cell area                   17,787 um2        17,787 um2
+wire, vias                  676,463 um,       676,463 um,
+                            1,220,989         1,220,989
+router markers, DRC         0, 0 (91,638      0, 0 (91,638
+                            stock markers)    stock markers)
+SLVT / LVT / RVT of cells   9.6 / 21.2 /      9.0 / 5.8 /
+                            69.2 %            85.2 %
+TT leakage, cells + SRAMs   1.3475 mW         1.2999 mW
+                            (0.3163 +         (0.2687 +
+                            1.0312)           1.0312)
+=========================== ================= =================
+
+The Vt recovery moved 19,534 cells up in its first round and 572 in its
+second (``6_0_vt.log``), with setup 10.42 ps before and 10.54 ps after at SS
+and hold 1.66 and 1.61 ps at FF by its own reading, no slew or capacitance
+miss; sign-off counts 19,544 cells resized, none added, moved or rerouted, and
+the frozen check passed.
+
+``make check-views`` built every view of the recovered block (``cpr.gds``
+158.5 MB, ``cpr.v`` 15.2 MB, each SPEF 188.1 MB, ``cpr.lef`` 70.1 kB,
+``cpr_SS.lib`` 332.6 kB, ``cpr_FF.lib`` 332.2 kB, ``cpr_func.sdc`` 181.5 kB,
+``cpr_shift.sdc`` 208.1 kB), its self-test caught every bad input, and the
+abstract, both models and the netlist agree on 426 port bits in 34 names.
+
+``scripts/gds_picture.py`` on the recovered GDS drew a picture byte for byte
+the same as ``routed.png``, which was drawn from r13's recovered GDS.
+
+Memory
+~~~~~~
+
+The two sign-off runs side by side took the machine into swap: at 00:41 it
+had 1,457 MB available and 1,868 MB swapped out, and swap use peaked at
+2,303 MB at 00:49 (30-second sampler of ``free -m``); it was read back by
+01:28. The two ``--record`` runs below, side by side on six threads each with
+the views beside them, did the same: 1,849 MB available and 2,123 MB swapped
+out at 01:44. A second sampler, of the five largest processes, started at
+01:07 and found each run's own process at up to 12.9 GB and its routing
+check's worker at up to 10.2 GB; neither depends on the thread count, so
+fewer threads would not have been enough. The flow's stages stayed well
+inside memory (the ECO stage and the Vt recovery's report at 3.4 GB). The
+release runs therefore ran one after the other. Running the two levels'
+sign-off runs in ``make signoff`` one after the other is the fix; it is not
+yet in the Makefile (see Next).
+
+Record and release bars
+-----------------------
+
+The whole sign-off run of each level again, with ``--record``, on the same
+databases, side by side on six threads each (``signoff run signoff/cpr.toml
+--record -j 6`` in the clone, and ``signoff run signoff/cpr_vt.toml --record
+-j 6`` in a second checkout of b50a33c whose ``build`` links to the same build
+folder, so that the two runs would not write one file at once)::
+
+    SIGNOFF PASS cpr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cpr_vt: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+They took 58.8 and 57.6 minutes (01:23 to 02:22). Each wrote its level's 15
+figures to ``runs/signoff.csv``, and both files came out byte for byte the
+same as the one committed from r13, so the record is now r18's as well as
+r13's, with no change.
+
+Then the release bars, one level after the other on fourteen threads each
+(``make release-cpr SIGNOFF_THREADS=14``, then ``make release-cpr_vt
+SIGNOFF_THREADS=14``), each judged against the record above::
+
+    SIGNOFF PASS cpr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cpr_vt: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The first took 34.9 minutes (02:22 to 02:57) and the second 31.8 minutes (02:57 to 03:29). Each
+record check passed all 17 items. Alone, a sign-off run left the machine at
+least 16.7 GB available (31.6 GB in use, at 03:12 in the second run), and
+neither used swap.
+This is the first release run on ``cpr_vt``.
+
 Next
 ----
 
-* Resume ``make signoff THREADS=14`` in the same clone and build folder: make
-  then starts from the routed database with the ECO stage, and runs both
-  levels' sign-off and own checks, the Vt recovery and the views. The ECO
-  stage took 9.6 minutes and the two levels about an hour on r13's routed
-  block. Then ``make release`` on the same databases.
-* Take the huge-page request out of the Makefile once that build has been
-  signed off.
+* The Makefile keeps the huge-page request, since release 1.0 was built with
+  it; it comes out with the next change that is built end to end, together
+  with running the two levels' sign-off runs one after the other (Memory,
+  above).
 * From a clean start, this machine took 6 hours 10 minutes to the filled,
-  routed database, and the whole ``make signoff`` would take about 7.3 hours
-  (r13's times for the rest), more than one sitting allows; hence the resume.
-
-Not run
--------
-
-The ECO stage, fill, extraction and GDS of the closed block, the two
-sign-off runs, our own checks, the Vt recovery, the views and the release
-bars. The figures of the closed and recovered blocks remain r13's.
+  routed database and 1 hour 53 minutes for the rest: 8 hours 3 minutes of
+  running for the whole ``make signoff``, more than one sitting allows, hence
+  the two parts.

@@ -10,8 +10,9 @@ eight `fakeram_256x64` SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the recovered database of run r13 (`cpr_vt`), with the
-layers M2 (red) to M7 (cyan). The upright cyan lines every 5.4 um are the M7
+The picture shows the recovered database (`cpr_vt`) of release 1.0, with the
+layers M2 (red) to M7 (cyan); it was drawn from run r13's, and run r18's
+draws the same picture byte for byte. The upright cyan lines every 5.4 um are the M7
 supply straps; signals use M7 very little. The eight SRAMs form a 4 x 2 array on
 the south edge; their layouts are empty in the kit, so they show black under
 the M5 and M6 straps of their own grid. The clock enters at the south-west
@@ -23,31 +24,33 @@ notes for the chip team in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Run r13 is `make signoff` from a clean checkout of 6b17cde, to the routed
-block. The ECO stage, the whole sign-off runs, our own checks and the Vt
-recovery on it were run with the scripts and configuration of 1926689
-(`runs/r13.rst`). Figures are those of the closed block, `cpr`, unless the
-recovered one, `cpr_vt`, is named.
+Release 1.0 is commit b50a33c. Run r18 built it with `make signoff` from a
+clean checkout, in two parts on one machine: to the filled, routed database,
+then, resumed in the same build folder, the ECO stage, both levels' sign-off
+runs and own checks, the Vt recovery and the views (`runs/r18.rst`). Every
+figure below is also that of run r13, the same flow from a clean checkout of
+6b17cde with the scripts of 1926689 (`runs/r13.rst`). Figures are those of
+the closed block, `cpr`, unless the recovered one, `cpr_vt`, is named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate, `block64_cycles` | at most 1,024 | 1,024 | bench `test=workload`, RTL 32d0e0b, and on the routed netlist (r13) |
+| sustained rate, `block64_cycles` | at most 1,024 | 1,024 | bench `test=workload`, RTL 32d0e0b, and on the routed netlist (r18) |
 | `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | as above |
 | 8x8 latency, `tx8_latency` | at most 40 cycles | 40 | bench `test=latency`, as above |
-| setup at SS, 943 ps | no negative slack | +10.4 ps | r13, sign-off, 1926689 |
-| hold at SS and FF | no negative slack | +5.2 ps at FF | r13, sign-off, 1926689 |
-| slew, capacitance | Liberty's limits (0.32 ns) | pass | r13, sign-off, 1926689 |
-| clock slew | at most 60 ps | 42.6 ps at TT | r13, sign-off, 1926689 |
-| clock insertion from the `clk` pin | at most 350 ps | 304.5 to 347.7 ps at SS (310.4 to 353.6 with the chip's driver) | r13, `own_metric.py clock`, 1926689 |
-| clock skew | at most 80 ps | 43.2 ps | r13, `own_metric.py clock`, 1926689 |
-| static IR drop | 2 % per rail | 1.58 % (11.1 mV) | r13, sign-off, 1926689 |
-| power on the workload | recorded | 90.1 mW (SRAMs 44.1) | r13, sign-off, 1926689 |
-| routing, DRC, LVS | clean | no router marker; DRC clean on the 87 of 432 windows that sign-off draws, apart from 91,638 markers in 17 rules that stock blocks also break; LVS traced metal to cell pins (the kit has no LVS deck) | r13, sign-off, 1926689 |
-| SLVT share, RVT share | at most 25 %, at least 30 % | `cpr` 9.6 %, 69.2 %; `cpr_vt` 9.0 %, 85.2 % of cells | r13, `own_metric.py vt`, 1926689 |
-| TT leakage | recorded, lower after recovery | `cpr` 1.348 mW (cells 0.316, SRAMs 1.031); `cpr_vt` 1.300 mW (cells 0.269) | r13, `own_metric.py vt`, 1926689 |
-| `cpr_vt` sign-off | SIGNOFF PASS with the mix met | PASS, setup +10.5 ps, hold +4.9 ps at FF | r13, sign-off, 1926689 |
-| placed cells | about 50,000 | 120,951 other than taps, fill and decaps (115,865 after synthesis) | r13 |
-| outline | 53 % at start, about 1.7:1 | die 269.24 x 159.30 um (42,891 um2, goal at most 42,900), core 267.08 x 157.14 um, 56.2 % with the SRAMs | r13 |
+| setup at SS, 943 ps | no negative slack | +10.4 ps | r18, sign-off, b50a33c |
+| hold at SS and FF | no negative slack | +5.2 ps at FF | r18, sign-off, b50a33c |
+| slew, capacitance | Liberty's limits (0.32 ns) | pass | r18, sign-off, b50a33c |
+| clock slew | at most 60 ps | 42.6 ps at TT | r18, sign-off, b50a33c |
+| clock insertion from the `clk` pin | at most 350 ps | 304.5 to 347.7 ps at SS (310.4 to 353.6 with the chip's driver) | r18, `own_metric.py clock`, b50a33c |
+| clock skew | at most 80 ps | 43.2 ps | r18, `own_metric.py clock`, b50a33c |
+| static IR drop | 2 % per rail | 1.58 % (11.1 mV) | r18, sign-off, b50a33c |
+| power on the workload | recorded | 90.1 mW (SRAMs 44.1) | r18, sign-off, b50a33c |
+| routing, DRC, LVS | clean | no router marker; DRC clean on the 87 of 432 windows that sign-off draws, apart from 91,638 markers in 17 rules that stock blocks also break; LVS traced metal to cell pins (the kit has no LVS deck) | r18, sign-off, b50a33c |
+| SLVT share, RVT share | at most 25 %, at least 30 % | `cpr` 9.6 %, 69.2 %; `cpr_vt` 9.0 %, 85.2 % of cells | r18, `own_metric.py vt`, b50a33c |
+| TT leakage | recorded, lower after recovery | `cpr` 1.348 mW (cells 0.316, SRAMs 1.031); `cpr_vt` 1.300 mW (cells 0.269) | r18, `own_metric.py vt`, b50a33c |
+| `cpr_vt` sign-off | SIGNOFF PASS with the mix met | PASS, setup +10.5 ps, hold +4.9 ps at FF | r18, sign-off, b50a33c |
+| placed cells | about 50,000 | 120,951 other than taps, fill and decaps (115,865 after synthesis) | r18, b50a33c |
+| outline | 53 % at start, about 1.7:1 | die 269.24 x 159.30 um (42,891 um2, goal at most 42,900), core 267.08 x 157.14 um, 56.2 % with the SRAMs | r18, b50a33c |
 
 The 128-bit prediction port carries exactly four pixels a beat, and the in-band
 header of each packet takes one more beat. A 64x64 block therefore needs at
@@ -56,13 +59,17 @@ that interval less the header beat.
 
 ## Status
 
-The closed block `cpr` is signed off: the whole `signoff run` on the ECO
-stage's database of r13 ended in SIGNOFF PASS (28 passed), and our scan,
-reset, clock, vt and utilization checks passed on it. Its Vt recovery,
-`cpr_vt`, also passed the whole `signoff run` (SIGNOFF PASS, 29 passed, the
-frozen check included: setup +10.5 ps, hold +4.9 ps, power 89.4 mW) and our own
-checks, with the product's Vt mix and TT leakage below the closed block's.
-`runs/signoff.csv` holds both levels' figures.
+Release 1.0 is commit b50a33c, and both levels are signed off. In run r18,
+`make signoff` from a clean checkout of b50a33c ended with SIGNOFF PASS on
+the closed block `cpr` (28 passed) and on its Vt recovery `cpr_vt` (29
+passed, the frozen check included: setup +10.5 ps, hold +4.9 ps, power
+89.4 mW), our scan, reset, clock, vt and utilization checks passed on both,
+and the hand-off views were built and `make check-views` passed. The recovered
+block has the product's Vt mix and TT leakage below the closed block's.
+`signoff run --release` then passed on both levels (SIGNOFF PASS, 28 and
+29 passed, each record check 17 of 17). `runs/signoff.csv` holds both levels' figures; the
+`--record` runs on r18's databases wrote it again byte for byte as r13 had
+(`runs/r18.rst`).
 
 What is still open:
 
@@ -77,31 +84,26 @@ What is still open:
   the chip's driver, which the earlier definition counted). The clock tree of
   run r14 (a buffer of its own for each SRAM clock pin, clock routing on M5 to
   M7 with a wide trunk), the fanout limit and the rotation of the scan chains
-  of run r15 were judged at the tree stage and global routing only. r13 met
-  its targets without them, so they are not in the flow.
-- `make signoff` has not yet run to its end from a clean checkout. Run r18
-  (`make signoff THREADS=14` of b50a33c in a fresh clone, the router on
-  fourteen threads) repeated r13 through detailed routing: the same hold
-  buffers (1,644 and 180), the same 882,741 um of global wire, and r13's
-  router markers pass by pass down to none, in 4 hours 31 minutes (`runs/r18.rst`). It
-  was stopped after detailed routing so that it would end within the time a
-  run has, and the rest of `make signoff` (the ECO stage, both levels'
-  sign-off runs and own checks, the Vt recovery and the views) is to resume
-  from its routed database. Until then the ECO stage, the two sign-off runs
-  and the Vt recovery stand as run on r13's routed block by hand, in the
-  order that `make signoff` runs them (`runs/r13.rst`).
-- The hand-off views were built from r13's recovered database and
-  `make check-views` passed (`runs/r13.rst`, section Views); the integration
-  notes give r13's figures. No release has been declared.
+  of run r15 were judged at the tree stage and global routing only. r13 and
+  r18 met the targets without them, so they are not in the flow.
 - The 8x8 latency is exactly at its bound of 40 cycles.
-- Detailed routing takes about 3 hours 20 minutes and 44.6 GB on eight
-  threads on r13's machine, and 4 hours 31 minutes on fourteen threads on r18's, where
-  it peaked at 46.5 GB with 1.25 GB of the machine's 48.3 GB left and no swap
-  used (`runs/r18.rst`). The memory is held by the routed design, about 40 GB
-  for 120,291 nets, so nothing else of size can run beside the router. The
-  Makefile's request for huge pages (b50a33c) made the router no faster and
-  may cost about 2 GB of that peak; it is to come out once the build of
-  b50a33c has been signed off.
+- A whole `make signoff` from a clean checkout takes about 8 hours on r18's
+  machine (15 cores, 48.3 GB): 6 hours 10 minutes to the filled, routed
+  database, of which detailed routing is 4 hours 31 minutes on fourteen
+  threads, and 1 hour 53 minutes for the rest. r18 therefore ran in two parts
+  in one build folder, the second a plain `make signoff` that redid nothing
+  before the ECO stage.
+- Memory. Detailed routing peaked at 46.5 GB on fourteen threads with 1.25 GB
+  of the machine left and no swap used (r18), and 44.6 GB on eight threads on
+  r13's machine. The memory is held by the routed design, about 40 GB for
+  120,291 nets, so nothing else of size can run beside the router. In r18 the
+  two levels' sign-off runs, which `make signoff` runs side by side, used up to
+  2.3 GB of swap; each sign-off run's own process holds up to 12.9 GB and its
+  routing check's worker 10.2 GB. Running the two levels' sign-off one after
+  the other is the fix. The Makefile's request for huge pages (b50a33c) made
+  the router no faster and may cost about 2 GB of its peak. Both changes wait
+  for the next change that is built end to end, since release 1.0 was built
+  as it stands (`runs/r18.rst`).
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -139,9 +141,12 @@ placement of run r18, on r17's machine.
    checked (below).
 
 Steps 3 and 4 run side by side on seven threads each, each level writing its
-own log (`build/signoff/level-cpr.log`, `level-cpr_vt.log`). The last lines
-give each level's verdicts and the views' result.
-`make release` then runs `signoff run --release` on each level's databases. Our own checks are:
+own log (`build/signoff/level-cpr.log`, `level-cpr_vt.log`); on r18's 48 GB
+machine the two sign-off runs together used up to 2.3 GB of swap (Status).
+The last lines give each level's verdicts and the views' result.
+`make release` then runs `signoff run --release` on each level's databases;
+in r18 the two ran one after the other (`make release-cpr`, then
+`make release-cpr_vt`, each with `SIGNOFF_THREADS=14`). Our own checks are:
 
 | check | script | judges |
 |---|---|---|
