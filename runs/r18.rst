@@ -250,8 +250,8 @@ TT leakage, cells + SRAMs   1.3475 mW         1.2999 mW
 The Vt recovery moved 19,534 cells up in its first round and 572 in its
 second (``6_0_vt.log``), with setup 10.42 ps before and 10.54 ps after at SS
 and hold 1.66 and 1.61 ps at FF by its own reading, no slew or capacitance
-miss; sign-off counts 19,544 cells resized, none added, moved or rerouted, and
-the frozen check passed.
+miss; sign-off counts 19,544 distinct cells resized, none added, moved or
+rerouted, and the frozen check passed.
 
 ``make check-views`` built every view of the recovered block (``cpr.gds``
 158.5 MB, ``cpr.v`` 15.2 MB, each SPEF 188.1 MB, ``cpr.lef`` 70.1 kB,
@@ -272,8 +272,8 @@ had 1,457 MB available and 1,868 MB swapped out, and swap use peaked at
 the views beside them, did the same: 1,849 MB available and 2,123 MB swapped
 out at 01:44. A second sampler, of the five largest processes, started at
 01:07 and found each run's own process at up to 12.9 GB and its routing
-check's worker at up to 10.2 GB; neither depends on the thread count, so
-fewer threads would not have been enough. The flow's stages stayed well
+check's worker at up to 10.2 GB. Neither is a per-thread figure, so fewer
+threads would probably not have been enough; that was not tried. The flow's stages stayed well
 inside memory (the ECO stage and the Vt recovery's report at 3.4 GB). The
 release runs therefore ran one after the other. Running the two levels'
 sign-off runs in ``make signoff`` one after the other is the fix; it is not

@@ -119,8 +119,9 @@ routability-driven modes of global placement, which neither check reads. It
 took 11 minutes on a clean clone of ef2a253 with an empty HOME, 15 minutes
 on one of 1926689 beside two whole sign-off runs, 19 minutes on one of
 dcd5551 beside the synthesis and placement of run r17, 18 minutes on one
-of c67df55 alone, and 20 minutes on one of b50a33c beside the synthesis and
-placement of run r18, on r17's machine.
+of c67df55 alone, 20 minutes on one of b50a33c beside the synthesis and
+placement of run r18, on r17's machine, and 17 minutes (1,041 s) on one of
+02d2aa7 alone, on the same machine.
 
 `make signoff` builds and signs off both levels. Each stage is saved under
 `build/flow`, and a stage is redone when its inputs are newer:
