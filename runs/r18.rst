@@ -260,7 +260,9 @@ rerouted, and the frozen check passed.
 abstract, both models and the netlist agree on 426 port bits in 34 names.
 
 ``scripts/gds_picture.py`` on the recovered GDS drew a picture byte for byte
-the same as ``routed.png``, which was drawn from r13's recovered GDS.
+the same as ``routed.png``, which was drawn from r13's recovered GDS, and so
+did it on r18's closed block: the picture shows M2 to M7 only, and the Vt
+recovery changes no wire.
 
 Memory
 ~~~~~~

@@ -12,7 +12,7 @@ eight `fakeram_256x64` SRAMs.
 
 The picture shows the recovered database (`cpr_vt`) of release 1.0, with the
 layers M2 (red) to M7 (cyan); it was drawn from run r13's, and run r18's
-draws the same picture byte for byte. The upright cyan lines every 5.4 um are the M7
+recovered and closed databases draw the same picture byte for byte. The upright cyan lines every 5.4 um are the M7
 supply straps; signals use M7 very little. The eight SRAMs form a 4 x 2 array on
 the south edge; their layouts are empty in the kit, so they show black under
 the M5 and M6 straps of their own grid. The clock enters at the south-west
