@@ -12,12 +12,7 @@ PLACED = $(RESULTS)/3_3_place_gp.odb
 DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-# glibc's allocator asks for transparent huge pages on its heaps (the machine gives them only
-# where asked, THP 'madvise'). The router holds about 40 GB of small objects; the setting
-# changes run time and memory only, never a result (run r18 measures both)
-FLOW_ENV = GLIBC_TUNABLES=glibc.malloc.hugetlb=1
-
-ORFS_BASE = $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(THREADS) \
   $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
 ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_SYNTH)'
@@ -89,31 +84,35 @@ early:
 
 # Sign-off of the closed block, the routed database after the ECO stage, and of its Vt
 # recovery (flow/handoff.mk): the signoff command and our own checks on each level, then the
-# hand-off views built from the recovered database and checked. The two levels run side by
-# side, each in its own log, with seven threads each so that the two fit the machine's cores.
-# Every part runs, any failure fails the whole, and the last lines give each level's verdict.
-SIGNOFF_THREADS ?= 8
-SIGNOFF_LEVEL_THREADS ?= 7
+# hand-off views built from the recovered database and checked. The two levels run one after
+# the other, each sign-off run on the machine's cores: a sign-off run holds up to 12.9 GB and its
+# routing check's worker up to 10.2 GB (run r18), and two side by side did not fit a 47 GiB
+# machine without swap. Every part runs, any failure fails the whole, and the last lines give
+# each level's verdict. Each sign-off run and own check writes its time and peak memory
+# (GNU time) beside its log.
+SIGNOFF_THREADS ?= $(THREADS)
 OWN_CHECKS = scan reset clock vt utilization
 OWN_RESULTS ?= $(ECO)
 OWN_LEVEL ?= cpr
+TIMED = /usr/bin/time -f '%e s elapsed, %M KB peak, %P CPU'
 
 signoff: eco
 	@mkdir -p build/signoff build/own; status=0; \
 	rm -f build/signoff/cpr.log build/signoff/cpr_vt.log build/own/*/verdicts.txt build/own/views.txt; \
-	$(MAKE) --no-print-directory signoff-level-cpr SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) \
-	  > build/signoff/level-cpr.log 2>&1 & cpr_job=$$!; \
-	$(MAKE) --no-print-directory signoff-level-cpr_vt SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) \
-	  > build/signoff/level-cpr_vt.log 2>&1 & vt_job=$$!; \
-	wait $$cpr_job || status=1; wait $$vt_job || status=1; \
-	cat build/signoff/level-cpr.log build/signoff/level-cpr_vt.log; \
+	$(MAKE) --no-print-directory signoff-level-cpr 2>&1 | tee build/signoff/level-cpr.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory signoff-level-cpr_vt 2>&1 | tee build/signoff/level-cpr_vt.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	if [ -f $(VT)/6_final.gds ] && $(MAKE) --no-print-directory check-views 2>&1 | tee build/signoff/views.log \
+	  && [ $${PIPESTATUS[0]} -eq 0 ]; then views=PASS; else views=FAIL; status=1; fi; \
+	echo "$$views  views built and their ports agree (make check-views)" > build/own/views.txt; \
 	for level in cpr cpr_vt; do \
 	  grep -h "^SIGNOFF" build/signoff/$$level.log 2>/dev/null || { echo "FAIL  $$level: no verdict"; status=1; }; \
 	done; \
 	for level in cpr cpr_vt; do \
 	  grep -h "^[A-Z]* " build/own/$$level/verdicts.txt 2>/dev/null || { echo "FAIL  $$level: own checks not run"; status=1; }; \
 	done; \
-	cat build/own/views.txt 2>/dev/null || { echo "FAIL  views not checked"; status=1; }; \
+	cat build/own/views.txt; \
 	exit $$status
 
 # One level's part of make signoff
@@ -129,14 +128,13 @@ signoff-level-cpr_vt:
 	  $(MAKE) vt-signoff || status=1; \
 	  $(MAKE) signoff-own OWN_RESULTS=$(VT) OWN_LEVEL=cpr_vt || status=1; \
 	  $(MAKE) vt-own || status=1; \
-	  if $(MAKE) check-views; then views=PASS; else views=FAIL; status=1; fi; \
-	else echo "FAIL  cpr_vt not built"; views=FAIL; status=1; fi; \
-	mkdir -p build/own; echo "$$views  views built and their ports agree (make check-views)" > build/own/views.txt; \
+	else echo "FAIL  cpr_vt not built"; status=1; fi; \
 	exit $$status
 
 signoff-command:
 	@mkdir -p build/signoff
-	signoff run signoff/cpr.toml --out build/signoff/cpr -j $(SIGNOFF_THREADS) 2>&1 | tee build/signoff/cpr.log; \
+	$(TIMED) -o build/signoff/cpr.time signoff run signoff/cpr.toml --out build/signoff/cpr -j $(SIGNOFF_THREADS) 2>&1 \
+	  | tee build/signoff/cpr.log; \
 	exit $${PIPESTATUS[0]}
 
 signoff-own: export CPR_OWNSIM = $(CURDIR)/build/ownsim/$(OWN_LEVEL)
@@ -148,7 +146,8 @@ signoff-own:
 	    reset) command="python3 scripts/reset_xcheck.py";; \
 	    *) command="python3 scripts/own_metric.py $$check --db $(OWN_RESULTS)/6_final.odb --out build/metrics/$(OWN_LEVEL)";; \
 	  esac; \
-	  if $$command > build/own/$(OWN_LEVEL)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  if $(TIMED) -o build/own/$(OWN_LEVEL)/$$check.time $$command > build/own/$(OWN_LEVEL)/$$check.log 2>&1; \
+	  then result=PASS; else result=FAIL; status=1; fi; \
 	  tail -n 12 build/own/$(OWN_LEVEL)/$$check.log; echo "$$result  $(OWN_LEVEL) $$check" | tee -a build/own/$(OWN_LEVEL)/verdicts.txt; \
 	done; \
 	exit $$status

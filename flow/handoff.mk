@@ -54,8 +54,8 @@ vt-own: vt
 
 vt-signoff: vt
 	@mkdir -p build/signoff
-	signoff run signoff/cpr_vt.toml -D base=$(RESULTS) -D closed=$(ECO) -D vt=$(VT) --out build/signoff/cpr_vt \
-	  -j $(SIGNOFF_THREADS) 2>&1 | tee build/signoff/cpr_vt.log; \
+	$(TIMED) -o build/signoff/cpr_vt.time signoff run signoff/cpr_vt.toml -D base=$(RESULTS) -D closed=$(ECO) \
+	  -D vt=$(VT) --out build/signoff/cpr_vt -j $(SIGNOFF_THREADS) 2>&1 | tee build/signoff/cpr_vt.log; \
 	exit $${PIPESTATUS[0]}
 
 # Hand-off views
