@@ -99,11 +99,13 @@ What is still open:
   120,291 nets, so nothing else of size can run beside the router. In r18 the
   two levels' sign-off runs, which `make signoff` runs side by side, used up to
   2.3 GB of swap; each sign-off run's own process holds up to 12.9 GB and its
-  routing check's worker 10.2 GB. Running the two levels' sign-off one after
-  the other is the fix. The Makefile's request for huge pages (b50a33c) made
-  the router no faster and may cost about 2 GB of its peak. Both changes wait
-  for the next change that is built end to end, since release 1.0 was built
-  as it stands (`runs/r18.rst`).
+  routing check's worker 10.2 GB. Since 2bc10fc, `make signoff` runs the two
+  levels' sign-off one after the other on the machine's cores and builds the
+  views after them, and the Makefile no longer asks for huge pages (in r18 the
+  request made the router no faster and may have cost about 2 GB of its peak).
+  2bc10fc has not yet been built end to end: run r19, its clean build under
+  `scripts/memlog.sh` (30-second sampler of available memory), was stopped in
+  global routing, so release 1.0 (b50a33c) stands and no figure here is 2bc10fc's.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -141,9 +143,10 @@ placement of run r18, on r17's machine, and 17 minutes (1,041 s) on one of
 5. `make check-views`: the hand-off views of the recovered block, built and
    checked (below).
 
-Steps 3 and 4 run side by side on seven threads each, each level writing its
-own log (`build/signoff/level-cpr.log`, `level-cpr_vt.log`); on r18's 48 GB
-machine the two sign-off runs together used up to 2.3 GB of swap (Status).
+Steps 3 and 4 run one after the other, each sign-off run on `THREADS` threads,
+each level writing its own log (`build/signoff/level-cpr.log`, `level-cpr_vt.log`)
+and each sign-off run and own check its time and peak memory (`*.time`); on
+r18's 48 GB machine the two sign-off runs side by side used up to 2.3 GB of swap (Status).
 The last lines give each level's verdicts and the views' result.
 `make release` then runs `signoff run --release` on each level's databases;
 in r18 the two ran one after the other (`make release-cpr`, then
