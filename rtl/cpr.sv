@@ -314,7 +314,7 @@ module cpr (
   logic         dq_valid;
   logic [71:0]  dq_data;
   logic [3:0]   dq_beat;
-  logic [1:0]   dq_slot;
+  logic [2:0]   dq_slot;
   logic         dq_tx8;
   logic         dq_row_adst;
   logic [3:0]   dq_tag;
@@ -346,9 +346,9 @@ module cpr (
 
   // Row pass and transpose buffer
   logic [1:0]   column_slot;
-  logic [2:0]   column_index;
+  logic [2:0]   column_lane;
   logic [127:0] column_data;
-  logic [19:0]  tb_info;
+  logic [39:0]  tb_info;
   logic         tb_done;
 
   cpr_itx_row u_itx_row (
@@ -363,23 +363,26 @@ module cpr (
     .dq_row_adst,
     .dq_tag,
     .column_slot,
-    .column_index,
+    .column_lane,
     .column_data,
     .tb_info,
     .tb_done
   );
 
   // Column pass and reorder buffer
+  localparam int REORDER_SLOTS = 6;
+  localparam int REORDER_SLOT_WIDTH = $clog2(REORDER_SLOTS);
+
   logic         rb_release;
   logic         rb_release_tx8;
-  logic [1:0]   rb_read_slot;
+  logic [REORDER_SLOT_WIDTH-1:0] rb_read_slot;
   logic [2:0]   rb_read_row;
   logic         rb_read_quad;
   logic [47:0]  rb_quad;
-  logic [15:0]  rb_info;
+  logic [8*REORDER_SLOTS-1:0] rb_info;
   logic         rb_done;
 
-  cpr_itx_col u_itx_col (
+  cpr_itx_col #(.SLOTS(REORDER_SLOTS)) u_itx_col (
     .clk,
     .rst_n(rst_q),
     .scan_en,
@@ -387,7 +390,7 @@ module cpr (
     .tb_info,
     .column_data,
     .column_slot,
-    .column_index,
+    .column_lane,
     .tb_release,
     .tb_release_tx8,
     .rb_release,
@@ -401,7 +404,7 @@ module cpr (
   );
 
   // Add, clip, reconstructed and neighbor outputs
-  cpr_recon u_recon (
+  cpr_recon #(.SLOTS(REORDER_SLOTS)) u_recon (
     .clk,
     .rst_n(rst_q),
     .scan_en,

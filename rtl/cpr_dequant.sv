@@ -1,7 +1,7 @@
 // Level input and dequantizer. Descriptors from the level side of the descriptor queue are copied into a
 // two-entry local queue, so the next block's quantizers are at hand when its first level arrives. Levels
-// are accepted only while a descriptor is held and, at the start of a transform block, a transpose buffer
-// half is free, so the row pipeline behind never stalls. Each level is multiplied by its quantizer in
+// are accepted only while a descriptor is held and, at the start of a transform block, the transpose buffer
+// has room for it, so the row pipeline behind never stalls. Each level is multiplied by its quantizer in
 // carry-save form, then resolved, masked to 24 bits, signed and clamped to 18 bits in the second stage.
 module cpr_dequant (
   input  logic        clk,
@@ -26,7 +26,7 @@ module cpr_dequant (
   output logic        dq_valid,
   output logic [71:0] dq_data,
   output logic [3:0]  dq_beat,
-  output logic [1:0]  dq_slot,
+  output logic [2:0]  dq_slot,
   output logic        dq_tx8,
   output logic        dq_row_adst,
   output logic [3:0]  dq_tag
@@ -170,36 +170,37 @@ module cpr_dequant (
       type_held <= lvl_type;
   end
 
-  // Transpose buffer space in slots of four rows (a 4x4 block takes one, an 8x8 block two), so four
-  // 4x4 blocks can be in flight, which their short turnaround needs for the full rate.
-  logic [2:0] tb_free;
-  logic [2:0] tb_free_next;
-  logic [1:0] slot;
+  // Transpose buffer space in quarters: a 4x4 block takes one half of a slot of four rows, an 8x8 block
+  // two whole slots. A block has a multiple of four 4x4 transform blocks, so an 8x8 one always starts
+  // on quarter 0 or 4. Eight 4x4 blocks in flight hold them for an 8x8 block's longer turnaround.
+  logic [3:0] tb_free;
+  logic [3:0] tb_free_next;
+  logic [2:0] slot;
   logic [3:0] beat_next;
   logic       next_tx8;
   logic       allocate;
 
   assign allocate = transfer && first_beat;
-  assign tb_free_next = tb_free - (allocate ? (head_tx8 ? 3'd2 : 3'd1) : 3'd0)
-                      + (tb_release ? (tb_release_tx8 ? 3'd2 : 3'd1) : 3'd0);
+  assign tb_free_next = tb_free - (allocate ? (head_tx8 ? 4'd4 : 4'd1) : 4'd0)
+                      + (tb_release ? (tb_release_tx8 ? 4'd4 : 4'd1) : 4'd0);
   assign beat_next = (transfer && tx_end) ? 4'd0 : (transfer ? beat + 4'd1 : beat);
   assign next_tx8 = desc_pop ? ((desc_count == 2'd2) ? desc_tx8[1] : lq_tx8) : (head_valid ? head_tx8 : lq_tx8);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tb_free <= 3'd4;
+      tb_free <= 4'd8;
       slot <= '0;
       lvl_ready <= 1'b0;
     end else begin
       tb_free <= tb_free_next;
       if (allocate)
-        slot <= slot + (head_tx8 ? 2'd2 : 2'd1);
+        slot <= slot + (head_tx8 ? 3'd4 : 3'd1);
       lvl_ready <= (desc_count_next - 2'(desc_pop) != 2'd0)
-                && (beat_next != 4'd0 || tb_free_next >= (next_tx8 ? 3'd2 : 3'd1));
+                && (beat_next != 4'd0 || tb_free_next >= (next_tx8 ? 4'd4 : 4'd1));
     end
   end
 
-  logic [1:0] tx_slot;
+  logic [2:0] tx_slot;
   always_ff @(posedge clk) begin
     if (allocate)
       tx_slot <= slot;
@@ -211,7 +212,7 @@ module cpr_dequant (
   logic [12:0] input_dc_q;
   logic [12:0] input_ac_q;
   logic [3:0]  input_beat;
-  logic [1:0]  input_slot;
+  logic [2:0]  input_slot;
   logic        input_tx8;
   logic        input_row_adst;
   logic [3:0]  input_tag;
@@ -247,7 +248,7 @@ module cpr_dequant (
   logic [23:0] product_carry [4];
   logic [3:0]  product_negative;
   logic [3:0]  product_beat;
-  logic [1:0]  product_slot;
+  logic [2:0]  product_slot;
   logic        product_tx8;
   logic        product_row_adst;
   logic [3:0]  product_tag;

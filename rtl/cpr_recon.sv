@@ -1,11 +1,14 @@
 // Reconstruction. Blended prediction quads wait in a 32-quad FIFO whose space the reconstruction reader
-// holds as credits, one returned on rp_pop for every quad used. A complete reorder buffer half is read in
-// raster quad order into a stage register beside its prediction, added and clipped in the next cycle, and
-// the quad goes to a two-entry rec output buffer together with the neighbor beats it completes. Those beats
-// enter the neighbor queue when the rec beat is transferred, the column beat ahead of the row beat. Reads
-// wait for room in both outputs, so the registered state alone decides them and the ready inputs only steer
-// the output registers.
-module cpr_recon (
+// holds as credits, one returned on rp_pop for every quad used. A complete transform block in the reorder
+// buffer is read in raster quad order into a stage register beside its prediction, added and clipped in the
+// next cycle, and the quad goes to a two-entry rec output buffer together with the neighbor beats it
+// completes. Those beats enter the neighbor queue when the rec beat is transferred, the column beat ahead of
+// the row beat. Reads wait for room in both outputs, so the registered state alone decides them and the
+// ready inputs only steer the output registers.
+module cpr_recon #(
+  parameter int SLOTS = 6,
+  parameter int SLOT_WIDTH = $clog2(SLOTS)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -15,9 +18,9 @@ module cpr_recon (
   output logic        rp_pop,
 
   input  logic        rb_done,
-  input  logic [15:0] rb_info,
+  input  logic [8*SLOTS-1:0] rb_info,
   input  logic [47:0] rb_quad,
-  output logic [1:0]  rb_read_slot,
+  output logic [SLOT_WIDTH-1:0] rb_read_slot,
   output logic [2:0]  rb_read_row,
   output logic        rb_read_quad,
   output logic        rb_release,
@@ -78,20 +81,27 @@ module cpr_recon (
     end
   end
 
-  // reorder buffer read position
-  logic [2:0] rb_full;
+  localparam int QUARTERS = 2 * SLOTS;
+  localparam int QUARTER_WIDTH = SLOT_WIDTH + 1;
+
+  // reorder buffer read position, in quarters of a slot pair
+  logic [QUARTER_WIDTH:0]   rb_full;
+  logic [QUARTER_WIDTH-1:0] read_quarter;
+  logic [QUARTER_WIDTH:0]   read_sum;
   logic [3:0] quad;
   logic [3:0] info;
   logic       tx8;
   logic       last_quad;
   logic [2:0] row;
 
-  assign info = rb_info[4*rb_read_slot +: 4];
+  assign info = rb_info[4*read_quarter +: 4];
   assign tx8 = info[3];
   assign row = tx8 ? quad[3:1] : {1'b0, quad[1:0]};
   assign last_quad = tx8 ? (quad == 4'd15) : (quad[1:0] == 2'd3);
+  assign rb_read_slot = read_quarter[QUARTER_WIDTH-1:1];
+  assign read_sum = read_quarter + (QUARTER_WIDTH+1)'(tx8 ? 3'd4 : 3'd1);
   assign rb_read_row = row;
-  assign rb_read_quad = tx8 && quad[0];
+  assign rb_read_quad = tx8 ? quad[0] : read_quarter[0];
   assign rb_release = read && last_quad;
   assign rb_release_tx8 = tx8;
 
@@ -104,20 +114,21 @@ module cpr_recon (
   logic       rec_pop;
   logic       neighbor_pop;
 
-  assign read = (rb_full != 3'd0) && (prediction_count != 6'd0) && !(stage_valid && rec_valid_q[1])
+  assign read = (rb_full != '0) && (prediction_count != 6'd0) && !(stage_valid && rec_valid_q[1])
              && (neighbor_reserved <= 3'(NEIGHBOR_DEPTH - 2));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rb_full <= '0;
       quad <= '0;
-      rb_read_slot <= '0;
+      read_quarter <= '0;
     end else begin
-      rb_full <= rb_full + 3'(rb_done) - 3'(rb_release);
+      rb_full <= rb_full + (QUARTER_WIDTH+1)'(rb_done) - (QUARTER_WIDTH+1)'(rb_release);
       if (read)
         quad <= last_quad ? 4'd0 : quad + 4'd1;
       if (rb_release)
-        rb_read_slot <= rb_read_slot + (tx8 ? 2'd2 : 2'd1);
+        read_quarter <= QUARTER_WIDTH'(read_sum >= (QUARTER_WIDTH+1)'(QUARTERS)
+                                      ? read_sum - (QUARTER_WIDTH+1)'(QUARTERS) : read_sum);
     end
   end
 
