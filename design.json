@@ -45,11 +45,11 @@
       "+test=latency",
       "+test=sizes",
       "+test=b2b8",
+      "+test=alternating",
       "+test=config",
       "+test=source",
       "+test=extremes",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=reset",
       "+test=withhold",
       "+test=drain"

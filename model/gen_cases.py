@@ -247,11 +247,13 @@ def mixed_blocks(builder, count, large_rate=0.1):
 # Cases
 
 def case_workload():
+    # Nine 64x64 blocks give the eight intervals of block64_interval, and the transform size changes at every
+    # block, starting from the 8x8 block's 4x4.
     builder = CaseBuilder(101)
     builder.config(random_table(builder.rng))
     add_block(builder, 8, 8, 0)
-    for _ in range(10):
-        add_block(builder, 64, 64, 1)
+    for index in range(9):
+        add_block(builder, 64, 64, 1 - index % 2)
     return builder.finish()
 
 
@@ -280,8 +282,16 @@ def case_sizes():
 def case_b2b8():
     builder = CaseBuilder(104)
     builder.config(random_table(builder.rng))
-    for _ in range(120):
-        add_block(builder, 8, 8, 1)
+    for index in range(120):
+        add_block(builder, 8, 8, 1 - index % 2)
+    return builder.finish()
+
+
+def case_alternating():
+    # Straight from reset, with the quantizer pairs at zero
+    builder = CaseBuilder(113)
+    for index in range(24):
+        add_block(builder, 8, 8, index % 2, polarity=0, segment=0)
     return builder.finish()
 
 
@@ -417,6 +427,7 @@ CASES = {
     "latency": case_latency,
     "sizes": case_sizes,
     "b2b8": case_b2b8,
+    "alternating": case_alternating,
     "config": case_config,
     "source": case_source,
     "extremes": case_extremes,
@@ -476,8 +487,8 @@ def compare(reference, candidate):
         for common in sorted(left_files & right_files):
             if not filecmp.cmp(os.path.join(left, common), os.path.join(right, common), shallow=False):
                 problems.append("%s/%s differs" % (name, common))
-    # Hand-written inputs of the own sign-off scripts live beside the vectors
-    extra_folders = set(os.listdir(reference)) - set(CASES) - {"own"} if os.path.isdir(reference) else set()
+    # Hand-written inputs of the own sign-off scripts and of the view checks live beside the vectors
+    extra_folders = set(os.listdir(reference)) - set(CASES) - {"own", "views"} if os.path.isdir(reference) else set()
     for folder in sorted(extra_folders):
         problems.append("%s is not a generated case" % folder)
     return problems

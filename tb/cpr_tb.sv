@@ -9,6 +9,8 @@ module cpr_tb;
   localparam int STALL_CYCLES = 5000;
   localparam int DRAIN_CYCLES = 100;
   localparam int RESET_CYCLES = 4;
+  localparam int PACE_SKIP    = 3;
+  localparam int PACE_SLACK   = 4;
 
   // ports
   logic         clk;
@@ -88,6 +90,7 @@ module cpr_tb;
   bit    source_mode;
   bit    paced;
   bit    no_stall;
+  bit    keep_pace;
   real   period_ns;
 
   // bench state
@@ -118,6 +121,7 @@ module cpr_tb;
 
   // reconstruction bookkeeping
   int  rec_tx, rec_blocks;
+  longint blk_rec_end [MAX_BLOCKS];
   int  nbr_blk, nbr_cols, nbr_rows;
   int  tx8_latency;
   int  big_seen;
@@ -479,6 +483,7 @@ module cpr_tb;
     end
 
     if (rec_last) begin
+      blk_rec_end[rec_blocks] = cycle;
       if (blk_w[rec_blocks] == 64 && blk_h[rec_blocks] == 64) begin
         big_seen++;
         if (big_seen == 1) big_first = cycle;
@@ -557,6 +562,31 @@ module cpr_tb;
                      wt_idx, n_wt, rec_idx, n_rec, nbr_idx, n_nbr);
   endfunction
 
+  // The last reconstructed beats of the blocks after the first few must
+  // come no slower than their packets arrive. The window spans an even
+  // number of blocks, so that both its ends have the same transform size
+  // in a stream that alternates it. At full rate a block's last beat still
+  // wanders up to three cycles from its place (gaps of 16, 18 and 20
+  // cycles between 8x8 blocks), hence the slack.
+  task automatic check_pace();
+    int     first, beats;
+    longint elapsed;
+    first = PACE_SKIP + (n_blocks - 1 - PACE_SKIP) % 2;
+    if (n_blocks - 1 - first < 2) begin
+      fail($sformatf("%0d blocks leave no window for the pace check", n_blocks));
+      return;
+    end
+    beats = 0;
+    for (int b = first + 1; b < n_blocks; b++)
+      beats += 1 + blk_w[b] * blk_h[b] / 4;
+    elapsed = blk_rec_end[n_blocks - 1] - blk_rec_end[first];
+    $display("pace: blocks %0d to %0d in %0d cycles for %0d packet beats, %0.3f cycles a block",
+             first, n_blocks - 1, elapsed, beats, real'(elapsed) / real'(n_blocks - 1 - first));
+    if (elapsed > longint'(beats + PACE_SLACK))
+      fail($sformatf("reconstruction behind the packet stream: blocks %0d to %0d took %0d cycles, their packets %0d beats",
+                     first, n_blocks - 1, elapsed, beats));
+  endtask
+
   task automatic finish_pass();
     real interval;
     if (test_name == "workload") begin
@@ -567,6 +597,15 @@ module cpr_tb;
       interval = real'(big_ninth - big_first) / 8.0;
       $display("FIGURE block64_interval %0.3f", interval);
       $display("FIGURE block64_cycles %0.3f", interval - 1.0);
+      if (interval > 1025.0) begin
+        fail($sformatf("block64_interval %0.3f above the 1,025 beats of a 64x64 packet", interval));
+        return;
+      end
+    end
+    if (keep_pace) begin
+      check_pace();
+      if (failed)
+        return;
     end
     if (test_name == "latency")
       $display("FIGURE tx8_latency %0d", tx8_latency);
@@ -803,15 +842,16 @@ module cpr_tb;
       period_ns = 0.943;
     void'($urandom(seed));
 
-    lat_random  = !(test_name inside {"workload", "b2b8", "config", "latency", "withhold"});
-    lat_fixed   = test_name == "latency" || test_name == "withhold" ? 0 : 384;
+    lat_random  = !(test_name inside {"workload", "b2b8", "alternating", "config", "latency", "withhold"});
+    lat_fixed   = test_name inside {"latency", "withhold", "alternating"} ? 0 : 384;
     if ($value$plusargs("lat=%d", lat_fixed))
       lat_random = 0;
     withhold    = test_name == "withhold";
     traffic     = test_name == "backpressure";
     source_mode = test_name == "source";
     paced       = test_name inside {"latency", "drain"};
-    no_stall    = test_name == "b2b8";
+    no_stall    = test_name inside {"b2b8", "alternating"};
+    keep_pace   = test_name inside {"b2b8", "alternating"};
 
     load_case(test_name == "reset" ? "reset_a" : test_name);
     if (failed) begin
