@@ -83,22 +83,27 @@ early:
 	signoff run signoff/cpr.toml --early $(PLACED) --out build/signoff/cpr-early -j $(THREADS)
 
 # Sign-off of the closed block, the routed database after the ECO stage, and of its Vt
-# recovery (flow/handoff.mk): the signoff command and our own checks on each level, then the
-# hand-off views built from the recovered database and checked. The two levels run one after
-# the other, each sign-off run on the machine's cores: a sign-off run holds up to 12.9 GB and its
-# routing check's worker up to 10.2 GB (run r18), and two side by side did not fit a 47 GiB
-# machine without swap. Every part runs, any failure fails the whole, and the last lines give
-# each level's verdict. Each sign-off run and own check writes its time and peak memory
-# (GNU time) beside its log.
+# recovery (flow/handoff.mk): our reset check, once, on the RTL; the signoff command and our own
+# checks on each level; then the hand-off views built from the recovered database and checked.
+# The own utilization check holds each level to the bounds that check_floorplan.py derives from
+# flow/config.mk for the placed design. The two levels run one after the other, each sign-off
+# run on the machine's cores: a sign-off run holds up to 12.9 GB and its routing check's worker
+# up to 10.2 GB (run r18), and two side by side did not fit a 47 GiB machine without swap. Every
+# part runs, any failure fails the whole, and the last lines give the verdicts of each level and
+# of the RTL. Each sign-off run and own check writes its time and peak memory (GNU time) beside
+# its log.
 SIGNOFF_THREADS ?= $(THREADS)
-OWN_CHECKS = scan reset clock vt utilization
+OWN_CHECKS = scan clock vt utilization
 OWN_RESULTS ?= $(ECO)
 OWN_LEVEL ?= cpr
 TIMED = /usr/bin/time -f '%e s elapsed, %M KB peak, %P CPU'
 
 signoff: eco
-	@mkdir -p build/signoff build/own; status=0; \
+	@mkdir -p build/signoff build/own/rtl; status=0; \
 	rm -f build/signoff/cpr.log build/signoff/cpr_vt.log build/own/*/verdicts.txt build/own/views.txt; \
+	if CPR_OWNSIM=$(CURDIR)/build/ownsim/rtl $(TIMED) -o build/own/rtl/reset.time python3 scripts/reset_xcheck.py \
+	  > build/own/rtl/reset.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	tail -n 12 build/own/rtl/reset.log; echo "$$result  rtl reset" | tee build/own/rtl/verdicts.txt; \
 	$(MAKE) --no-print-directory signoff-level-cpr 2>&1 | tee build/signoff/level-cpr.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory signoff-level-cpr_vt 2>&1 | tee build/signoff/level-cpr_vt.log; \
@@ -109,7 +114,7 @@ signoff: eco
 	for level in cpr cpr_vt; do \
 	  grep -h "^SIGNOFF" build/signoff/$$level.log 2>/dev/null || { echo "FAIL  $$level: no verdict"; status=1; }; \
 	done; \
-	for level in cpr cpr_vt; do \
+	for level in rtl cpr cpr_vt; do \
 	  grep -h "^[A-Z]* " build/own/$$level/verdicts.txt 2>/dev/null || { echo "FAIL  $$level: own checks not run"; status=1; }; \
 	done; \
 	cat build/own/views.txt; \
@@ -143,7 +148,8 @@ signoff-own:
 	for check in $(OWN_CHECKS); do \
 	  case $$check in \
 	    scan) command="python3 scripts/scan_shift.py $(OWN_RESULTS)/6_final.v";; \
-	    reset) command="python3 scripts/reset_xcheck.py";; \
+	    utilization) command="python3 scripts/own_metric.py utilization --floorplan flow/config.mk \
+	      --db $(OWN_RESULTS)/6_final.odb --out build/metrics/$(OWN_LEVEL)";; \
 	    *) command="python3 scripts/own_metric.py $$check --db $(OWN_RESULTS)/6_final.odb --out build/metrics/$(OWN_LEVEL)";; \
 	  esac; \
 	  if $(TIMED) -o build/own/$(OWN_LEVEL)/$$check.time $$command > build/own/$(OWN_LEVEL)/$$check.log 2>&1; \

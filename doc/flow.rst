@@ -19,8 +19,9 @@ times on each machine are in ``runs/README.rst``.
    capacitance limit, mends negative setup or hold, routes only the touched
    nets again and writes fill, extraction and GDS to
    ``build/flow/results/asap7/cpr/eco``. This is the closed block, ``cpr``.
-3. The whole ``signoff run signoff/cpr.toml`` on it, then our own checks
-   (``make signoff-own``).
+3. Our reset check, once, on the RTL (``scripts/reset_xcheck.py``), then the
+   whole ``signoff run signoff/cpr.toml`` on the closed block and our own
+   checks on it (``make signoff-own``).
 4. After step 3, ``make vt``: the Vt recovery (``flow/vt_eco.tcl``) on a copy
    of the closed block, the level ``cpr_vt`` (``signoff/cpr_vt.toml``), then its
    whole sign-off run and our own checks on it, with its own Vt targets
@@ -31,11 +32,11 @@ times on each machine are in ``runs/README.rst``.
 Steps 3 and 4 run one after the other, each sign-off run on ``THREADS``
 threads. Each level writes its own log (``build/signoff/level-cpr.log``,
 ``level-cpr_vt.log``), and each sign-off run and own check its time and peak
-memory (``*.time``). The last lines give each level's verdicts and the views'
-result. ``make release`` then runs ``signoff run --release`` on each level's
-databases, one after the other (``make release-cpr``, then
-``make release-cpr_vt``, each with ``SIGNOFF_THREADS=14`` in the recorded
-runs).
+memory (``*.time``). The last lines give each level's verdicts, the reset
+check's verdict (``rtl reset``) and the views' result. ``make release`` then
+runs ``signoff run --release`` on each level's databases, one after the other
+(``make release-cpr``, then ``make release-cpr_vt``, each with
+``SIGNOFF_THREADS=14`` in the recorded runs).
 
 Some scripts measure a build and are not part of it:
 
@@ -65,17 +66,29 @@ check       script                                judges
 scan        ``scripts/scan_shift.py``             every chain of the final netlist shifts in Icarus,
                                                   inverting at each stage
 reset       ``scripts/reset_xcheck.py``           no valid, ready or scan output is X after reset in
-                                                  a four-state Icarus run of the RTL
+                                                  a four-state Icarus run of the RTL; it reads no
+                                                  database, so it runs once, not per level
 clock       ``scripts/own_metric.py clock``       insertion from the ``clk`` pin at most 350 ps and
                                                   skew at most 80 ps at SS, over every register and
                                                   SRAM clock pin
 vt          ``scripts/own_metric.py vt``          SLVT at most 25 %, RVT at least 30 % of cells, and
                                                   TT leakage
-utilization ``scripts/own_metric.py utilization`` die, core, aspect and utilization
+utilization ``scripts/own_metric.py utilization`` utilization with the SRAMs within the bounds
+                                                  that ``scripts/check_floorplan.py`` holds the
+                                                  placed design to, 2 points below to 8 above
+                                                  ``CPR_UTILIZATION`` (51 to 61 %), read by
+                                                  ``--floorplan flow/config.mk``; die, core and
+                                                  aspect reported
 =========== ===================================== ==================================================
 
+The utilization check and ``scripts/check_floorplan.py`` both leave out fill
+and decaps (LEF class CORE SPACER) and count taps and the SRAMs, so a routed
+block reads its placed figure plus the cells that repair, the clock tree and
+hold fixing add, and is held to the same bounds.
+
 ``make signoff-selftest`` runs each of them on the bad inputs in
-``tests/cases/own/`` and fails unless every one is caught.
+``tests/cases/own/``, and the utilization check also against floorplans planned
+above and below the database's figure, and fails unless every one is caught.
 
 ``make views`` writes the hand-off views of the recovered block to
 ``build/flow/views``: the GDS, a LEF abstract, Liberty models at SS and FF (each

@@ -161,6 +161,12 @@ def dump(database):
             return json.load(handle)
 
 
+def utilization_bounds(settings):
+    """Lowest and highest utilization with the SRAMs, in percent, around the floorplan's target."""
+    target = float(settings["CPR_UTILIZATION"])
+    return target - 2, target + 8
+
+
 def side_of(box, die, slack=0.5):
     left, bottom, right, top = box
     if left <= die[0] + slack:
@@ -196,10 +202,11 @@ def check(facts, settings, limits):
     # Outline and utilization
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"])
     utilization = 100.0 * (facts["cell_area"] + macro_area) / (core_width * core_height)
-    target = float(settings["CPR_UTILIZATION"])
+    lowest, highest = utilization_bounds(settings)
     aspect = core_width / core_height
-    expect(target - 2 <= utilization <= target + 8,
-           f"utilization {utilization:.1f}% is not within -2/+8 points of the planned {target:.0f}%")
+    expect(lowest <= utilization <= highest,
+           f"utilization {utilization:.1f}% is not within {lowest:g} to {highest:g}%, "
+           f"the planned {settings['CPR_UTILIZATION']}% less 2 or plus 8 points")
     expect(abs(aspect - float(settings["CPR_ASPECT"])) < 0.05,
            f"core aspect {aspect:.3f} differs from {settings['CPR_ASPECT']}")
 

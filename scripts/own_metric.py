@@ -10,6 +10,8 @@ import sys
 import time
 import tomllib
 
+import check_floorplan
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(ROOT, "build/flow/results/asap7/cpr/base")
 CASES = os.path.join(ROOT, "tests/cases/own")
@@ -68,6 +70,17 @@ def read_limits(path):
             raise MetricError(f"limits file {path}: {key} is not a number")
         limits[key.upper()] = value
     return limits
+
+
+def floorplan_limits(path):
+    """The utilization bounds that scripts/check_floorplan.py holds the placed design to."""
+    try:
+        lowest, highest = check_floorplan.utilization_bounds(check_floorplan.make_settings(path))
+    except OSError as error:
+        raise MetricError(f"floorplan {path}: {error}")
+    except (KeyError, ValueError):
+        raise MetricError(f"floorplan {path}: no numeric CPR_UTILIZATION")
+    return {"UTILIZATION_MIN_PCT": lowest, "UTILIZATION_MAX_PCT": highest}
 
 
 def parse_result(check, path):
@@ -198,6 +211,8 @@ def default_spef(database):
 
 def measure(arguments):
     limits = read_limits(arguments.limits) if arguments.limits else {}
+    if arguments.floorplan:
+        limits.update(floorplan_limits(arguments.floorplan))
     if arguments.max is not None:
         limits["UTILIZATION_MAX_PCT"] = arguments.max
     if arguments.min is not None:
@@ -270,6 +285,25 @@ def self_test(arguments):
            lambda: run("utilization", database, out, read_limits(os.path.join(CASES, "utilization_tight.toml")),
                        threads=threads))
 
+    # Utilization against floorplans planned about the database's own figure, through the floorplan's bounds
+    try:
+        built, _ = run("utilization", database, os.path.join(out, "built"), {}, threads=threads)
+        figure = built["utilization_pct"]
+        print(f"      utilization as built: {figure:g} %")
+        for name, target, wanted in (("planned at the figure", figure, "pass"),
+                                     ("planned 10 points fuller", figure + 10, "below"),
+                                     ("planned 15 points emptier", figure - 15, "above")):
+            plan = os.path.join(out, f"floorplan_{target:.2f}.mk")
+            with open(plan, "w") as handle:
+                handle.write(f"export CPR_UTILIZATION = {target:.2f}\n")
+            expect(f"utilization on a floorplan {name}",
+                   wanted if wanted == "pass" else lambda got, detail, word=wanted: got == "fail" and word in detail,
+                   lambda: run("utilization", database, os.path.join(out, "plan"), floorplan_limits(plan),
+                               threads=threads))
+    except (OSError, MetricError) as error:
+        print(f"WRONG utilization self-test could not be set up: {error}")
+        outcomes.append(False)
+
     # Clock: the latest sink is delayed, against limits just above the figures as built
     # Both runs use placement estimates, because a SPEF would not match the edited nets.
     sdc = os.path.join(ROOT, "flow/cpr_func.sdc")
@@ -310,6 +344,9 @@ def main():
     parser.add_argument("--sdc", default=os.path.join(ROOT, "flow/cpr_func.sdc"))
     parser.add_argument("--spef", help="default: the database's name with .spef, when that file exists")
     parser.add_argument("--limits", help="TOML file with other limits, e.g. skew_max_ps = 60")
+    parser.add_argument("--floorplan", metavar="CONFIG",
+                        help="utilization bounds from the floorplan target in CONFIG (flow/config.mk), "
+                             "the ones check_floorplan.py holds the placed design to")
     parser.add_argument("--max", type=float, help="upper bound on utilization, percent")
     parser.add_argument("--min", type=float, help="lower bound on utilization, percent")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/metrics"))

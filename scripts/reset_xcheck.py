@@ -12,7 +12,7 @@ import time
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
-# Each level's checks get their own folder (CPR_OWNSIM), so that two levels can run side by side
+# Work folder, set by make signoff (CPR_OWNSIM)
 BUILD = Path(os.environ.get("CPR_OWNSIM", REPO / "build" / "ownsim"))
 MODELS = REPO / "scripts" / "xcheck_cells.v"
 BENCH = REPO / "tb" / "cpr_xcheck_tb.v"
