@@ -194,8 +194,9 @@ Reset
 inputs, so the chip must deliver it from a register on ``clk``. Reset is
 asserted at a rising edge of ``clk`` at which ``rst_n`` is low. The block
 registers ``rst_n`` once before its units see it, and its valid and ready
-outputs are low from the first edge with ``rst_n`` low until one cycle after
-``rst_n`` returns high. No beat is transferred at an edge with ``rst_n`` low.
+outputs are low from the first edge with ``rst_n`` low through the first two
+cycles with ``rst_n`` high (the interface specification, section Reset). No
+beat is transferred at an edge with ``rst_n`` low.
 Reset drops every block in flight and clears the quantizer table, but not the
 prediction buffer.
 
@@ -234,7 +235,7 @@ An SDFH has only a QN output, so each stage inverts. Counting flops from
 ``scan_in`` as 1 to L, a bit shifted in reaches flop k inverted k - 1 times,
 and a value held in flop k leaves ``scan_out`` inverted L - k + 1 times. There
 are no other inverters on the chains, so a chain of odd length inverts the
-stream. For example, a 1 shifted into chain 1 appears at ``scan_out[1]`` as a 0
+stream. For example, a 1 shifted into chain 0 appears at ``scan_out[0]`` as a 0
 after 2,303 shift cycles. The lengths were traced on the final netlist of the
 recovered block of r13 with the chain trace of ``scripts/scan_shift.py``,
 whose Icarus shift of that netlist passed (64 or 65 checked cycles a chain, no

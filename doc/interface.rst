@@ -125,7 +125,8 @@ Block packet
 One header beat, then N / 8 beats of prediction 0, then N / 8 beats of
 prediction 1. Each data beat carries two consecutive quads: samples 0 to 3
 (``pd_data[63:0]``) are the first quad and samples 4 to 7 the second. Samples
-are signed 16 bits at the AV1 compound intermediate precision.
+are signed 16 bits at the AV1 compound intermediate precision. Every 16-bit
+value is accepted and follows the formulas under `Arithmetic`_.
 
 =========== ========= ===================================================
 bits        field     meaning
@@ -145,8 +146,9 @@ Configuration packet
 One header beat with ``pd_data[0]`` set and the rest ignored, then two beats.
 The first carries segments 0 to 3 and the second segments 4 to 7. Segment
 ``s`` occupies bits ``[26*k + 25 : 26*k]`` of its beat, with ``k = s mod 4``,
-as ``{ac[12:0], dc[12:0]}``. Both quantizers are unsigned. Reset clears all
-sixteen to zero.
+as ``{ac[12:0], dc[12:0]}``, so the eight fields fill bits 103:0. Bits
+127:104 of both beats are ignored. Both quantizers are unsigned. Reset clears
+all sixteen to zero.
 
 Each block takes its segment's pair when its header is parsed and keeps it to
 its last level. A configuration packet therefore changes only the blocks whose
@@ -164,15 +166,16 @@ one weight quad. The residual is ``source - prediction``, in the range -1023 to
 1023. The residual beats of a block follow its quad order, with ``res_last`` on
 the last quad of every transform block. The weight beats follow the same order,
 with ``wt_last`` on the last quad of each block. A residual beat and the weight
-beat of the same quad are independent streams and may leave in different
-cycles.
+beat of the same quad may leave in different cycles. The residual stream runs
+at most six beats ahead of the weight stream, and the weight stream at most two
+beats ahead of the residual stream. Beyond that both wait.
 
 The source stream has no storage inside the block beyond a two-beat input
 register. ``src_ready`` rises only when the subtractor is about to take a quad,
-so the source stream of a block can lag its prediction packet by up to one
-block. Motion compensation must therefore pace the two streams separately. A
-sender that holds prediction beats until the matching source beats are taken
-would deadlock after two beats.
+so a block's source beats are taken while the next block's prediction arrives.
+Motion compensation must offer them without waiting for later prediction beats
+to be taken. A sender that holds prediction beats until the matching source
+beats are taken would deadlock after two beats.
 
 Reconstruction path
 ~~~~~~~~~~~~~~~~~~~
@@ -189,12 +192,18 @@ on the last quad of the block.
 
 Neighbor beats carry the block's right column (x = W - 1, top to bottom, beats
 with ``nbr_row`` low) and its bottom row (y = H - 1, left to right, ``nbr_row``
-high), H / 4 column beats and W / 4 row beats in all. A neighbor beat goes into
-the neighbor queue when the reconstructed beat that completes it is
-transferred, so neighbor beats follow the completion order. The last
-reconstructed beat of a block completes both its last column beat and its last
-row beat, and the column beat goes first. ``nbr_last`` marks that final row
-beat.
+high), H / 4 column beats and W / 4 row beats in all. In column beat k, lane i
+is row 4k + i, so lane 0 is the top pixel. A neighbor beat goes into the
+neighbor queue when the reconstructed beat that completes it is transferred, so
+neighbor beats follow the completion order. The last reconstructed beat of a
+block completes both its last column beat and its last row beat, and the column
+beat goes first. ``nbr_last`` marks that final row beat.
+
+The neighbor queue holds six beats. No quad is reconstructed while five or more
+neighbor beats wait to be taken or to enter the queue, so with ``nbr_ready`` low
+the reconstructed stream stops once five or six beats are queued. The neighbor
+consumer must therefore not wait for ``rec_last`` before taking a block's
+neighbor beats, of which a 64 x 64 block has 32.
 
 For example, a 16x16 block with 8x8 transform blocks (T0 to T3 in raster order)
 sends column beats C0 to C3 and row beats R0 to R3 in the order C0, C1 (both
@@ -241,20 +250,23 @@ The reconstructed pixel is ``Clip3(0, 1023, pred + residual)``.
 Timing of the streams
 ---------------------
 
-The block sustains one quad per cycle on every stream. On a back-to-back stream
-of 64 x 64 blocks with every output ready and levels returned within 384
-cycles of each transform block's last residual beat, the interval between the
-last reconstructed beats of consecutive blocks, averaged over eight blocks, is
+The block sustains one quad per cycle on every stream. A transform block's
+return latency is counted from the edge that transfers its last residual beat
+to the edge that transfers its last level beat. On a back-to-back stream of
+64 x 64 blocks with every output ready and one return latency of at most 384
+cycles for every transform block, the interval between the last reconstructed
+beats of consecutive blocks, averaged over eight blocks, is
 ``block64_interval``. A 64 x 64 packet is 1,025 beats long, because the header
 takes one beat of the 128-bit port, so ``block64_interval`` is at least 1,025.
 ``block64_cycles`` is that interval less the one header beat and is held to
 1,024.
 
-The transform partition must return each transform block's levels within 384
-cycles of its last residual beat for the full rate to hold. Slower returns
-only slow the stream. A partition that returns nothing until the last residual
-of a whole block is also served, because the buffer holds both predictions of
-4,096 pixels whatever the alignment of the block.
+For the full rate, the transform partition must return each transform block's
+levels within 384 cycles, and the latency may differ from one transform block
+to the next. Slower returns only slow the stream. A partition that returns
+nothing until the last residual of a whole block is also served, because the
+buffer holds both predictions of 4,096 pixels whatever the alignment of the
+block.
 
 With the reconstructed stream ready and no other block in flight, the last
 reconstructed beat of an 8x8 transform block is transferred at most 40 cycles
@@ -277,12 +289,13 @@ Reset and traffic meet at every port. Reset wins, as described below.
 Reset
 -----
 
-Reset is asserted at a rising edge of ``clk`` at which ``rst_n`` is low. In
-every cycle that follows such an edge, every valid and ready output is low, so
-the first cycle after reset ends shows them low too. No beat is transferred at an edge with ``rst_n`` low,
-whatever valid and ready show. Reset drops every block and transform block in
-flight and clears the quantizer table. The contents of the prediction buffer
-are not cleared.
+Reset is asserted at a rising edge of ``clk`` at which ``rst_n`` is low. Every
+valid and ready output is low in every cycle that follows such an edge and
+stays low in the first two cycles with ``rst_n`` high, so a beat offered in the
+first cycle after reset is transferred at the third edge at the earliest. No
+beat is transferred at an edge with ``rst_n`` low, whatever valid and ready
+show. Reset drops every block and transform block in flight and clears the
+quantizer table. The contents of the prediction buffer are not cleared.
 
 ``rst_n`` is the encoder core's reset. It reaches motion compensation's
 prediction and source senders, the transform partition and the east-edge

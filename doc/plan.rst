@@ -181,27 +181,35 @@ Return budget of the transform partition
 ----------------------------------------
 
 The full rate holds while the transform partition returns each transform
-block's levels within 384 cycles of its last residual beat. The pool sets the
+block's levels within 384 cycles, with the return latency counted as in the
+interface specification (section Timing of the streams). The pool sets the
 bound. On a back-to-back stream of 64x64 blocks the forward reader moves one
 quad per cycle, so the residual of quad ``q`` of a block leaves about 525 + q
 cycles after its header, and the reconstruction reader frees that quad about a
 return latency and 40 cycles later, less the 32 quads of the prediction FIFO.
-Meanwhile the next block's predictions arrive at two quads per cycle. The
-cycle model gives these figures for ten 64x64 blocks behind one 8x8 block:
+Meanwhile the next block's predictions arrive at two quads per cycle. The RTL
+gives these figures for ten 64x64 blocks with 8x8 transform blocks behind one
+8x8 block, with one return latency for every transform block:
 
 ============================= ================= ======================
 return latency (cycles)       block64_interval  segments in use (max)
 ============================= ================= ======================
-0                             1,025             71
-128                           1,025             87
-256                           1,025             103
-384                           1,025             119
-461                           1,025             (largest that holds)
+16 (the shortest)             1,025             71
+128                           1,025             85
+256                           1,025             101
+384                           1,025             117
+472 (the largest that holds)  1,025             128
+473                           1,026             128
 ============================= ================= ======================
 
-Each extra pair of segments would buy about 16 cycles of return latency.
-Back-to-back 8x8 blocks at a 384-cycle return hold at most 26 descriptors and
-52 segments, and never stall the prediction port.
+At 473 cycles the prediction port stalls for nine cycles. Nine 64x64 blocks
+whose transform size alternates between 4x4 and 8x8 give the same figures. The
+bench's ``+lat`` counts to the first level beat instead, so 472 cycles is
+``+lat=457`` on 8x8 transform blocks.
+
+In the cycle model, each extra pair of segments buys about 16 cycles of return
+latency. Back-to-back 8x8 blocks at a 384-cycle return hold at most 26
+descriptors and 52 segments, and never stall the prediction port.
 
 Clocks, reset and test
 ----------------------
@@ -220,9 +228,8 @@ control register across the block, so the top registers it once (``rst_q``)
 and the units take their reset from that register a cycle later. To keep the
 ports quiet in that cycle, a second register (``port_open``) closes the seven
 valid and ready outputs from the first edge with ``rst_n`` low until the edge
-after the units have taken their reset. A beat offered in the first cycle
-after reset therefore waits one cycle, as the interface specification
-allows.
+after the units have taken their reset. The cycles in which the ports stay
+closed after reset are given in the interface specification, section Reset.
 
 Every flip-flop is replaced by the kit's ``SDFH`` scan flop and stitched into
 eight chains by placement order. Once the clock tree is built, the chains are
