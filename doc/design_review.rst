@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each row below is a fault that a case showed, with
 the fix taken and the bench run or flow run that covers it. Bench runs are
 named by their plusargs in ``design.json``. A second set of cases (S1 to S3)
-came from a later reading of the plan.
+came from a later reading of the plan, and S4 from bench streams that change
+the transform size between blocks.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +120,16 @@ came from a later reading of the plan.
        prediction beat after reset is a header.
      - ``test=reset`` (the first beat after reset is a header, offered in the
        first cycle)
+   * - S4
+     - With four slots of four rows in each of the transpose and reorder
+       buffers, a stream that changes transform size between blocks missed
+       the rate. An 8x8 transform block turns around in 40 cycles and a 4x4
+       one in 24, so the level input was throttled at every change from 4x4
+       to 8x8. Alternating 8x8 blocks took 20 cycles each and alternating
+       64x64 blocks 1,035.
+     - high
+     - A 4x4 transform block takes half a slot in both buffers, and the
+       reorder buffer has six slots (section Flip-flops of the
+       specification).
+     - ``test=alternating``, ``test=b2b8`` and ``test=workload``, whose
+       transform sizes alternate

@@ -16,8 +16,11 @@ both (run r25's record). Release 1.1 has release 1.0's logic and builds its
 placement and clock tree with the same steps; it changes the power grid below
 M8 (M5 pairs at the rail ends next to the SRAM columns) and the wiring rule of
 the clock trunk. Where a section gives figures of run r13 or r18 (release
-1.0), they were not read again on r25 unless r25 is named. The one target still missed, the size, is
-listed at the end.
+1.0), they were not read again on r25 unless r25 is named. Release 1.1 misses
+two targets, listed at the end: the size, and the sustained rate on streams
+that change transform size between blocks. The RTL on main mends the rate
+(the specification, section Transform buffers) but has not yet been laid out,
+and the interface specification describes that RTL.
 
 Outline and pins
 ----------------
@@ -365,14 +368,23 @@ and on that of r25 (release 1.1) too.
 Known misses
 ------------
 
-The block misses one target of the requirements, its size.
+Release 1.1 misses two targets of the requirements.
 
 =============== ===================================== ============ =====
 target          measured                              limit        run
 =============== ===================================== ============ =====
-size            120,951 placed cells other than taps, about 50,000 r13
+size            120,999 placed cells other than taps, about 50,000 r25
                 fill and decaps
+rate, streams   ``block64_interval`` 1,035 on 64x64   1,025, one   bench
+that change     blocks whose transform size           quad per
+transform size  alternates, 20 cycles a block on      cycle
+                alternating 8x8 blocks
 =============== ===================================== ============ =====
+
+A motion compensation and transform partition that send one transform size
+throughout get the full rate from release 1.1. With mixed sizes, the block
+throttles ``lvl_ready`` and then ``pd_ready``, and the stream slows but stays
+correct.
 
 The requirements' figure is an estimate, and sign-off's own size bar
 (150,000) passes. The plan, section Size and outline, gives the count by unit.

@@ -259,7 +259,12 @@ beats of consecutive blocks, averaged over eight blocks, is
 ``block64_interval``. A 64 x 64 packet is 1,025 beats long, because the header
 takes one beat of the 128-bit port, so ``block64_interval`` is at least 1,025.
 ``block64_cycles`` is that interval less the one header beat and is held to
-1,024.
+1,024. The first change from 4x4 to 8x8 transform blocks in a stream delays the
+reconstructed stream once, by 29 cycles on 64 x 64 blocks, and the stream keeps
+the full rate after it. An average whose intervals include that change reads
+higher (1,028.5 on ten 64 x 64 blocks whose transform size alternates from
+4x4), so ``block64_interval`` is taken on blocks that follow the stream's first
+such change.
 
 For the full rate, the transform partition must return each transform block's
 levels within 384 cycles, and the latency may differ from one transform block

@@ -243,11 +243,12 @@ scanned.
 Size and outline
 ----------------
 
-The requirements estimated about 50,000 placed cells. The frozen RTL
-synthesizes flat to 115,865 cells (run r11), and the routed block of r11 holds
-134,739 cells other than taps, fill and decaps. The sign-off command's own size
-check, at most 150,000 cells with buffers and ties aside, passes at 108,390
-(run r11). The estimate stays an open item, and this section shows where the
+The requirements estimated about 50,000 placed cells. The RTL synthesizes
+flat to 118,784 cells (run r26). Release 1.1's RTL, with four-slot transform
+buffers, gave 115,865 (run r11), and its routed block holds 120,999 cells
+other than taps, fill and decaps (run r25). The sign-off command's own size
+check, at most 150,000 cells with buffers and ties aside, passed at 108,390 on
+that RTL (run r11). The estimate stays an open item, and this section shows where the
 cells go and why the block needs them at four lanes.
 
 The first synthesis gave 151,850 cells (run r01), 2.5 times the planned
@@ -263,30 +264,31 @@ Flat synthesis loses the unit boundaries, so the units are counted in a second
 synthesis that keeps them (run units, ``scripts/unit_cells.py``). It uses the
 flow's settings, with the same Vt libraries, synthesis options, empty adder map
 and cells left out, and differs only in keeping every module. Logic is not
-optimized across the boundaries there, and the total comes out 792 cells
-(0.7 %) above the flat figure, so the shares carry over to the flat block.
+optimized across the boundaries there, and the total comes out 4,980 cells
+(4.2 %) above the flat figure of run r26, so the shares are close to those of
+the flat block but not exact.
 
 ================================== =========================================== ======= ========== =======
 unit                               contents                                    cells   flip-flops share
 ================================== =========================================== ======= ========== =======
-``u_itx_row``                      row pass, transpose buffer                   30,845      3,401  26.4 %
-``u_itx_col``                      column pass, reorder buffer                  25,703      2,860  22.0 %
-``u_pbuf``                         prediction buffer control (SRAMs aside)      20,976      4,550  18.0 %
-``u_ingress``                      skids, parser, quantizer table, descriptors  10,793      2,692   9.3 %
-``u_recon``                        prediction FIFO, add and clip, outputs        7,576      1,838   6.5 %
-``u_fwd_blend``, ``u_rec_blend``   blend, four lanes each                        6,955        522   6.0 %
-``u_dequant``                      dequantizer, four lanes                       5,521        460   4.7 %
-``u_fwd``                          forward FIFO, subtractor, relays              5,168      1,477   4.4 %
-``u_fwd_mask``, ``u_rec_mask``     mask, four lanes each                         3,099        684   2.7 %
+``u_itx_row``                      row pass, transpose buffer                   34,171      3,431  27.6 %
+``u_itx_col``                      column pass, reorder buffer                  29,297      3,678  23.7 %
+``u_pbuf``                         prediction buffer control (SRAMs aside)      20,908      4,550  16.9 %
+``u_ingress``                      skids, parser, quantizer table, descriptors  10,793      2,692   8.7 %
+``u_recon``                        prediction FIFO, add and clip, outputs        7,670      1,842   6.2 %
+``u_fwd_blend``, ``u_rec_blend``   blend, four lanes each                        6,955        522   5.6 %
+``u_dequant``                      dequantizer, four lanes                       5,562        466   4.5 %
+``u_fwd``                          forward FIFO, subtractor, relays              5,168      1,477   4.2 %
+``u_fwd_mask``, ``u_rec_mask``     mask, four lanes each                         3,219        684   2.6 %
 top level                          reset and port registers                         21          2   0.0 %
-total                                                                          116,657     18,486   100 %
+total                                                                          123,764     19,344   100 %
 ================================== =========================================== ======= ========== =======
 
 Transform passes
 ~~~~~~~~~~~~~~~~
 
-The two passes take 56,548 cells, nearly half the block. Each has its own copy
-of the 1-D datapath ``cpr_itx_1d``: 23,330 cells in the row pass and 20,296 in
+The two passes take 63,468 cells, half the block. Each has its own copy
+of the 1-D datapath ``cpr_itx_1d``: 23,230 cells in the row pass and 20,372 in
 the column pass, whose words are two bits narrower. The datapath computes
 DCT4, ADST4, DCT8 and ADST8 on eight lanes in five stages. Stages 1, 3 and 5
 are constant multiplies, each a carry-save tree of shift-add terms per lane
@@ -303,26 +305,27 @@ the full datapath to do it. At one column every second cycle the issue would
 take 16 cycles, and the 8x8 latency would be 48 cycles against its bound of 40.
 
 Outside the datapaths, the row pass is mostly the transpose buffer (16 rows of
-128 bits) and the multiplexers that read a column of eight 16-bit words out of
-it in one cycle. The column pass is mostly the reorder buffer, which
-reconstruction reads by quads.
+128 bits, a clock gate for each half row) and the multiplexers that read a
+column of eight 16-bit words out of it in one cycle. The column pass is mostly
+the reorder buffer (six slots of eight 48-bit columns), which reconstruction
+reads by quads.
 
 Flip-flops
 ~~~~~~~~~~
 
-Flat synthesis gives 18,422 flip-flops (run r11), 16 % of the cells and 35 %
+Flat synthesis gives 19,275 flip-flops (run r26), 16 % of the cells and 36 %
 of the cell area. Only the prediction buffer has macros, so every other buffer
 of the block is built from flops, most of them with a clock gate for each
-entry or row (231 gates in all). The registers with at least 256 flops under
-one name hold 13,260 of the 18,486 flops in run units:
+entry or row (263 gates in all, run r26). The registers with at least 256
+flops under one name hold 14,028 of the 19,344 flops in run units:
 
 ========================================== =============== ==========
 register                                   unit            flip-flops
 ========================================== =============== ==========
+reorder buffer, 48 x 48 bits               ``u_itx_col``        2,304
 descriptor queue, 64 x 32 bits             ``u_ingress``        2,048
 transpose buffer, 16 x 128 bits            ``u_itx_row``        2,048
 group maps, 2 x 128 x 7 bits               ``u_pbuf``           1,792
-reorder buffer, 32 x 48 bits               ``u_itx_col``        1,536
 prediction FIFO, 32 x 40 bits              ``u_recon``          1,280
 blended quad FIFO, 16 x 70 bits            ``u_fwd``            1,120
 free list, 64 x 14 bits                    ``u_pbuf``             896
@@ -334,9 +337,49 @@ carry-save tree registers, column pass     ``u_itx_col``          688
 
 The depths come from the sections above: 64 descriptors, a pool of 128
 segments with one map per prediction, four write queue slots and 32 quads of
-prediction FIFO. The transpose and reorder buffers each hold two 8x8 blocks or
-four 4x4 blocks, because 4x4 blocks turn around too quickly for fewer to keep
-the full rate.
+prediction FIFO. The transform buffers are derived below.
+
+Transform buffers
+~~~~~~~~~~~~~~~~~
+
+The transpose and reorder buffers are rings of slots of four rows, and their
+space is counted in quarters. An 8x8 transform block takes two whole slots,
+and a 4x4 transform block the left or right half of one (four lanes of the
+transpose buffer, four columns of the reorder buffer). The transpose buffer
+has four slots, so it holds two 8x8 or eight 4x4 transform blocks. The reorder
+buffer has six, so it holds three 8x8 or twelve 4x4 transform blocks. Every
+block has a multiple of four 4x4 transform blocks, so an 8x8 transform block
+always starts on a quarter that is a multiple of four and never wraps.
+
+The depths follow from the turnaround, the cycles from a transform block's
+last level beat to its last reconstructed beat: 24 for a 4x4 transform block
+and 40 for an 8x8 one. Reconstruction keeps the order of the transform blocks,
+so when an 8x8 transform block follows 4x4 ones, the stream keeps its rate
+only if the 4x4 blocks ahead were held for the longer turnaround. The first
+change from 4x4 to 8x8 therefore delays the reconstructed stream once, and
+from then on the stream runs that far behind the levels, because the level and
+reconstructed streams both move one quad per cycle and only the header beat of
+each block wins a cycle back. On ten 64x64 blocks whose transform size
+alternates from 4x4, the first change cost 29 cycles, and the intervals after
+it were 1,024 and 1,026 in turn (run r26, RTL trials). The buffers must hold
+that lag:
+
+- In a stream of 8x8 transform blocks, each block holds its transpose slots
+  from its first level beat until its eighth column is issued (about 32
+  cycles) and its reorder slots from its first column until its last quad is
+  read (about 32 cycles, and the lag on top). A block starts every 16 cycles,
+  so the transpose buffer needs two 8x8 places and the reorder buffer three.
+- In a stream of 4x4 transform blocks, a block starts every four cycles and
+  holds its place for its turnaround and the lag, so about eleven are in
+  flight across the two buffers.
+- While an 8x8 transform block holds its two transpose slots, the 4x4 blocks
+  that follow it use the other half slots.
+
+With the reorder buffer at four slots, the same quarters still throttled the
+level port on streams of random transform sizes, and at eight slots the bench
+figures equalled those at six (run r26, RTL trials). Release 1.1 has four slots
+in each buffer and a whole slot for each 4x4 transform block, so it misses the
+rate on streams that change transform size.
 
 Descriptor queue and buffer control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -121,6 +121,11 @@ r25   32d0e0b    routed, ECO,     +8.9      0         5.1                 0     
       94bb7a4    signoff run
 r25   32d0e0b    Vt recovery,     +8.7      0         5.0                 0     17,792     120,999
       94bb7a4    signoff run
+r26   6680d41    global route,    +4.3      0         15.0    0                 not read   not read
+      02db6ec    repaired
+r26   6680d41    detailed route,                                          3957
+      02db6ec    two passes,
+                 stopped
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
@@ -136,7 +141,7 @@ placement and has its own table.
 
 Records: ``r01.rst`` to ``r15.rst``, ``r17.rst``, ``r18.rst``, ``r20.rst``,
 ``r22.rst`` (which also records r21), ``r23.rst`` (which also records
-r24) and ``r25.rst``; run r16
+r24), ``r25.rst`` and ``r26.rst``; run r16
 was lost with its machine in detailed routing (``r17.rst``), and run r19, a clean build
 of 2bc10fc, was stopped in global routing when its session ended and has no record. Runs r10, r11 and r13 are built from a
 clean checkout, r10 with the flow of 6446b49, r11 with that of dedac28 and

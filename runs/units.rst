@@ -125,3 +125,70 @@ r11's synthesis report gives 20,780.75 um2 with the eight SRAMs at 687.971 um2
 each, so 15,276.98 um2 of cells, 5,371.86 um2 (35 %) of it flops. With every
 ``DFFHQNx1`` (0.2916 um2) counted as ``SDFHx1`` (0.3645 um2), the 18,422 flops
 add 1,342.96 um2, which gives the 16,620 um2 of r11's record.
+
+Main's RTL (6680d41)
+--------------------
+
+The same command on the RTL of 6680d41 (transform buffers in quarters, a
+six-slot reorder buffer), run from a checkout of 02db6ec with its work folder
+made afresh. The first call took 9.9 minutes of Yosys on two threads beside
+run r26's build, and the table is from a second call, with the script's flat
+figure set to r26's synthesis (118,792 cells with the eight SRAMs)::
+
+    ==================================== ======= ========== ========== =======
+    unit                                 cells   flip-flops area (um2) share
+    ==================================== ======= ========== ========== =======
+    u_itx_row (cpr_itx_row)               34,171      3,431    4,234.4  27.6 %
+      32 clock gates                          96          0       13.1
+      transform (cpr_itx_1d)              23,230      1,271    2,820.3
+    u_itx_col (cpr_itx_col)               29,297      3,678    3,773.5  23.7 %
+      48 clock gates                         144          0       19.6
+      transform (cpr_itx_1d)              20,372      1,164    2,483.2
+    u_pbuf (cpr_pbuf)                     20,908      4,550    2,847.2  16.9 %
+      68 clock gates                         204          0       27.8
+    u_ingress (cpr_ingress)               10,793      2,692    1,621.7   8.7 %
+      66 clock gates                         198          0       26.9
+      pd_skid (cpr_relay)                  1,090        259      170.4
+      src_skid (cpr_relay)                   347         83       54.3
+    u_recon (cpr_recon)                    7,670      1,842    1,054.8   6.2 %
+      32 clock gates                          96          0       13.1
+    u_dequant (cpr_dequant)                5,562        466      724.3   4.5 %
+    u_fwd (cpr_fwd)                        5,168      1,477      779.0   4.2 %
+      17 clock gates                          51          0        6.9
+      g_relay[1].stage (cpr_relay)           254         61       39.8
+      g_relay[2].stage (cpr_relay)           254         61       39.8
+      res_skid (cpr_relay)                   390         93       59.2
+      wt_skid (cpr_relay)                    254         61       39.8
+    u_rec_blend (cpr_blend)                3,478        260      447.4   2.8 %
+    u_fwd_blend (cpr_blend)                3,477        262      442.0   2.8 %
+    u_fwd_mask (cpr_mask)                  1,623        343      218.4   1.3 %
+    u_rec_mask (cpr_mask)                  1,596        341      217.9   1.3 %
+    top level (reset and port registers)      21          2        2.1   0.0 %
+    total                                123,764     19,344   16,362.8 100.0 %
+    ==================================== ======= ========== ========== =======
+    
+    Indented rows are part of the unit above them. 8 fakeram_256x64 macros (5,503.8 um2 in their liberty view) are not counted.
+    Flat synthesis (r26): 118,784 cells. Hierarchical: 123,764 cells, +4,980 (+4.19 %).
+    
+    =================== ============ ==========
+    instance            register     flip-flops
+    =================== ============ ==========
+    u_itx_col           storage_slot      2,304
+    u_ingress           g_desc            2,048
+    u_itx_row           storage           2,048
+    u_recon             fifo_entry        1,280
+    u_fwd               g_fifo            1,120
+    u_pbuf              g_free              896
+    u_pbuf              map0                896
+    u_pbuf              map1                896
+    u_itx_row.transform tree                752
+    u_itx_col.transform tree                688
+    u_pbuf              g_slot              588
+    u_pbuf              captured            512
+    =================== ============ ==========
+    
+    These registers hold 14,028 of the 19,344 flip-flops (72.5 %).
+
+The hierarchical total is 4,980 cells (4.2 %) above the flat one, against
+0.7 % for the RTL of 32d0e0b above, so the shares of the plan are close to
+those of the flat block but not exact. The causes were not traced.

@@ -13,9 +13,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 
-# Run r11, flat synthesis of the frozen RTL, SRAMs aside
-FLAT_CELLS = 115865
-FLAT_RUN = "r11"
+# Run r26, flat synthesis of the release RTL, SRAMs aside
+FLAT_CELLS = 118784
+FLAT_RUN = "r26"
 
 # Register cells before the scan swap
 FLOP_PATTERN = re.compile(r"^(DFF|SDF|DHL|DLL)")

@@ -27,13 +27,18 @@ for the chip team in `doc/integration.rst`, and the build and its checks in
 Release 1.1 is commit 94bb7a4, built by run r25: one uninterrupted
 `make signoff THREADS=14` from a clean checkout, on a machine without swap
 (`runs/r25.rst`). Figures are those of the closed block, `cpr`, unless the
-recovered one, `cpr_vt`, is named.
+recovered one, `cpr_vt`, is named. Main carries a later RTL (6680d41) that
+keeps the full rate on streams that change transform size between blocks,
+which release 1.1 does not. Its layout run r26 has not finished
+(`runs/r26.rst`), so the layout figures below are release 1.1's, and the rate
+rows give both RTLs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate, `block64_cycles` | at most 1,024 | 1,024 | bench `test=workload`, RTL 32d0e0b, and on the routed netlist (r25) |
-| `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | as above |
-| 8x8 latency, `tx8_latency` | at most 40 cycles | 40 | bench `test=latency`, as above |
+| sustained rate, `block64_cycles` | at most 1,024 | main: 1,024 on nine 64x64 blocks whose transform size alternates, behind one 8x8 block. Release 1.1: 1,034 on that stream, 1,024 with 8x8 transforms only (also on its routed netlist, r25) | bench `test=workload`, RTL 643da85 and 94bb7a4 |
+| `block64_interval` (raw, with the header beat) | at least 1,025 by construction | main 1,025, release 1.1 1,035 | as above |
+| 8x8 blocks at a 384-cycle return | no prediction-port stall | main: none, and 17 cycles a block with alternating transform sizes. Release 1.1: 20 cycles a block | bench `test=b2b8`, `test=alternating`, as above |
+| 8x8 latency, `tx8_latency` | at most 40 cycles | 40 on both | bench `test=latency`, as above |
 | setup at SS, 943 ps | no negative slack | +8.9 ps | r25, sign-off, 94bb7a4 |
 | hold at SS and FF | no negative slack | +5.1 ps at FF | r25, sign-off, 94bb7a4 |
 | slew, capacitance | Liberty's limits (0.32 ns) | pass | r25, sign-off, 94bb7a4 |
@@ -57,28 +62,44 @@ that interval less the header beat.
 ## Status
 
 Release 1.1 (94bb7a4) is signed off on both levels: in run r25 the closed
-block `cpr` and its Vt recovery `cpr_vt` ended SIGNOFF PASS, our scan, reset,
-clock, vt and utilization checks passed on both, `make check-views` passed,
-`runs/signoff.csv` was recorded from that build, and `signoff run --release`
-passed on both levels (`runs/r25.rst`). Its build took 3 h 5 min,
-peaks at 34.1 GB in the detailed router and leaves at least 13.6 GB available
-at every sample.
+block `cpr` and its Vt recovery `cpr_vt` ended SIGNOFF PASS, our scan, clock
+and vt checks passed on both, the reset check passed on the RTL, `make
+check-views` passed, `runs/signoff.csv` was recorded from that build, and
+`signoff run --release` passed on both levels (`runs/r25.rst`). Its build took
+3 h 5 min, peaks at 34.1 GB in the detailed router and leaves at least 13.6 GB
+available at every sample. The utilization check of that build had no bound.
+`make signoff` now holds each level to the floorplan's bounds of 51 to 61 %,
+and release 1.1's recorded cell area gives 56.2 %, which was not measured
+again.
 
-Release 1.1 adds M5 power pairs at the rail ends next to the SRAM columns,
-put in when the grid is rebuilt before global routing, which bring the IR
-drop within the block's share of 1.4 % a rail (`doc/plan.rst`, section
-Floorplan; `doc/integration.rst`), and a wiring rule of its own for the clock
-trunk (quadruple spacing on M4 to M7), which removed the coupling that had
-cost the tree about 5 ps when the pairs first went in before global routing
-(runs r24 and r25).
-Both go in after the clock tree, so neither changes the placement or the tree.
+Release 1.1 misses the sustained rate on streams that change transform size
+between blocks, as the rate rows above show. Its transpose and reorder buffers
+had four slots each, too few to hold 4x4 transform blocks for the 16 cycles
+longer that an 8x8 transform block takes to turn around. Main's RTL (6680d41)
+puts a 4x4 transform block in half a slot of both buffers and gives the
+reorder buffer six slots (`doc/plan.rst`, section Transform buffers). Its
+function checks pass (lock, design, bench, coverage and mutants in CI on
+02db6ec).
+
+Run r26, a clean `make signoff THREADS=14` of 02db6ec, synthesized main's RTL to
+118,784 cells, met setup at global routing by 4.3 ps with no overflow, and was
+in the third pass of detailed routing, at 3,957 markers after the second, when
+the session ended. Its stages ran about twice as long as r25's on this
+machine, so release 1.2 is not built and not signed off. The next build must
+also record `runs/signoff.csv` again before its release runs, since the
+synthesized cells moved 2.5 % from the recorded 115,865 and the record check
+allows 2 %.
 
 Open:
 
-- The block is 120,999 placed cells against the requirements' estimate of
-  about 50,000 (`signoff/pending`). The two transform passes take about
-  56,500 cells and the flip-flops 18,422 (`doc/plan.rst`, section Size and
-  outline); sign-off's own size bar (150,000) passes.
+- The rate on streams that mix transform sizes is mended in the RTL only.
+  Release 1.2 needs run r26 or a new one to finish, then the record, sign-off
+  and release runs on both levels.
+- The block is 120,999 placed cells (release 1.1) against the requirements'
+  estimate of about 50,000 (`signoff/pending`). Main's RTL synthesizes to
+  118,784 cells, of which the two transform passes take about 63,500 and the
+  flip-flops 19,275 (`doc/plan.rst`, section Size and outline); sign-off's own
+  size bar (150,000) passed on release 1.1.
 - Clock insertion meets 350 ps from the pin by 4.0 ps (352.1 ps with the
   chip's driver). The trunk costs about 115 ps before the root, mostly in the
   resistance of its two long nets, which the spacing rule does not lower; the
