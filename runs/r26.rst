@@ -112,7 +112,8 @@ with 12 % more markers after the first pass. The lowest available memory
 was 11,274 MB, during the second pass.
 
 The run was in the third detailed-routing pass when the session had to land,
-so it has no routed database, no sign-off and no bench on the routed netlist.
+and it was stopped there at 01:17 (its process group killed), so it has no
+routed database, no sign-off and no bench on the routed netlist.
 Its build folder keeps the global-route database, from which
 ``make signoff`` can go on. Synthesis moved ``synth_cells`` from the recorded
 115,865 to 118,784 (2.5 %), beyond the 2 % that the record check allows, so
