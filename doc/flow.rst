@@ -82,7 +82,7 @@ vt          ``scripts/own_metric.py vt``          SLVT at most 25 %, RVT at leas
 utilization ``scripts/own_metric.py utilization`` utilization with the SRAMs within the bounds
                                                   that ``scripts/check_floorplan.py`` holds the
                                                   placed design to, 2 points below to 8 above
-                                                  ``CPR_UTILIZATION`` (51 to 61 %), read by
+                                                  ``CPR_UTILIZATION`` (52 to 62 %), read by
                                                   ``--floorplan flow/config.mk``; die, core and
                                                   aspect reported
 =========== ===================================== ==================================================

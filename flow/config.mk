@@ -33,7 +33,15 @@ export SYNTH_CANONICALIZE_TCL = $(CPR_FLOW)/synth_names.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(CPR_FLOW)/outline.tcl
-export CPR_UTILIZATION = 53
+# The die is the footprint given to chip integration and stays fixed: 269.244 x 159.300 um
+# (42,891 um2, within the goal of 42,900), with the core CPR_CORE_MARGIN inside it on each side.
+# CPR_UTILIZATION is the planned utilization of that core by the synthesized cells, each flop
+# at its scan twin's size, and the SRAMs; flow/outline.tcl stops when synthesis lands more than
+# a point away from it. The floorplan check and the own utilization check hold the placed and
+# the routed design to 2 points below and 8 above it, and the core's aspect to CPR_ASPECT.
+export CPR_DIE_WIDTH = 269.244
+export CPR_DIE_HEIGHT = 159.300
+export CPR_UTILIZATION = 54
 export CPR_ASPECT = 1.7
 export CPR_CORE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(CPR_FLOW)/scan_swap.tcl

@@ -1,4 +1,4 @@
-# Die and core from the synthesized area
+# Fixed die and core, and the synthesized area against the planned utilization
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -30,12 +30,20 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set utilization [expr {$::env(CPR_UTILIZATION) / 100.0}]
-set aspect $::env(CPR_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+# The die is fixed: the footprint given to chip integration. The core is the die less the margin
+# on each side, snapped inwards to the site and the row.
 set margin $::env(CPR_CORE_MARGIN)
+set core_width [expr {floor(($::env(CPR_DIE_WIDTH) - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($::env(CPR_DIE_HEIGHT) - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+# The plan holds the synthesized area within a point of the planned utilization, so a design
+# that no longer fits the footprint stops here rather than in routing.
+set planned $::env(CPR_UTILIZATION)
+if {abs($utilization - $planned) > 1.0} {
+  utl::error FLW 940 [format "Outline: cells and macros fill %.1f%% of the fixed core, planned %s%% within a point" \
+    $utilization $planned]
+}
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -43,6 +51,5 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
   [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-utl::report [format "Outline: cells %.1f um2 (scan twins), macros %.1f um2, core %.2f x %.2f um at %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+utl::report [format "Outline: cells %.1f um2 (scan twins), macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $utilization]
