@@ -85,6 +85,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CPR_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CPR_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# flow/clock_trim.tcl then removes the builder's delay buffers and its register root buffer,
+# latest registers first, wherever the latest clock arrival does not rise and the skew on the
+# flow's estimates stays within this bound in ps (or within the skew before, if larger).
+export CPR_CLOCK_TRIM_SKEW = 65
 # The tree is SLVT, since it must reach the far corner from the south-west pin within the
 # insertion budget; it is about 3 % of the cells. The clock gates sit on a tree of their own
 # (the macro tree), clustered tightly so that its leaf wires stay short.

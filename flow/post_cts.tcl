@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source $::env(CPR_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source $::env(CPR_FLOW)/clock_trim.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

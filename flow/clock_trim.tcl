@@ -1,0 +1,167 @@
+# Clock latency trim, after the tree is built and before repair
+# The tree builder balances its branches on its own delay model. It puts a root buffer of their
+# own (clkbuf_regs_0_*) ahead of the ungated registers and pads the clock gates' tree with delay
+# buffers (delaybuf_*), and every register below them comes later by their delay. After
+# routing, the latest registers of run r26 sat below such buffers (the gates of u_fwd and
+# u_ingress, and the ungated registers), 5 to 15 ps beyond the branches without any.
+# Each such buffer is removed in turn, its loads moved to its input net, latest registers
+# first, provided that with the registers below it made earlier by its delay the latest clock
+# arrival does not rise and the skew stays within CPR_CLOCK_TRIM_SKEW (ps) or within the skew
+# before the removal, whichever is larger. Arrivals are the flow's estimates (clock wires on M5),
+# read again after each removal. Each removal is reported. Needs the SDC and the estimates.
+
+proc cpr_clock_sink_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc cpr_clock_pass_through {cell} {
+  return [regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]
+}
+
+proc cpr_clock_input {cell} {
+  set name [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
+  return [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
+}
+
+# Sink clock pins below a clock cell
+proc cpr_clock_sinks_below {cell} {
+  set sinks {}
+  set todo [list $cell]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    # The builder's dummy loads drive nothing
+    set output [get_pins -of_objects $current -filter "direction == output"]
+    set net [$output net]
+    if {$net eq "NULL" || $net eq ""} { continue }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load_cell [get_cells -of_objects $load]
+      if {[cpr_clock_pass_through $load_cell]} {
+        lappend todo $load_cell
+      } else {
+        lappend sinks [get_full_name $load]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Removes a buffer and returns what restores it
+proc cpr_clock_remove_buffer {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set moved {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} { continue }
+    lappend moved $iterm
+  }
+  set record [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+    $in_net [$out_net getName] [$out_net getNonDefaultRule] $moved]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $record
+}
+
+proc cpr_clock_restore_buffer {record} {
+  lassign $record name master location orient in_net out_name rule moved
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block $out_name]
+  $out_net setSigType CLOCK
+  if {$rule ne "NULL"} { $out_net setNonDefaultRule $rule }
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+}
+
+proc cpr_clock_trim {skew_bound} {
+  set removed 0
+  set kept {}
+  set last ""
+  while {1} {
+    set arrivals [cpr_clock_sink_arrivals]
+    set late -1e30
+    set early 1e30
+    dict for {pin arrival} $arrivals {
+      set late [expr {max($late, $arrival)}]
+      set early [expr {min($early, $arrival)}]
+    }
+    # A removal that made the latest arrival later, by loading the net above, is undone
+    if {$last ne ""} {
+      lassign $last record last_late
+      if {$late > $last_late + 0.5} {
+        utl::report [format "Clock trim: %s restored, its removal moved the latest arrival from %.1f to %.1f ps" \
+          [lindex $record 0] $last_late $late]
+        cpr_clock_restore_buffer $record
+        lappend kept [lindex $record 0]
+        incr removed -1
+        estimate_parasitics -placement
+        set last ""
+        continue
+      }
+      set last ""
+    }
+    set bound [expr {max($skew_bound, $late - $early)}]
+
+    # Each candidate with the registers below it and what its removal leaves
+    set best ""
+    set best_key -1e30
+    foreach cell [get_cells -quiet {delaybuf_* clkbuf_regs_0_*}] {
+      if {![string match BUF* [get_property $cell ref_name]]} { continue }
+      if {[get_full_name $cell] in $kept} { continue }
+      set below [cpr_clock_sinks_below $cell]
+      if {![llength $below] || [llength $below] == [dict size $arrivals]} { continue }
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set delay [expr {[get_property $output arrival_max_rise] \
+                       - [get_property [cpr_clock_input $cell] arrival_max_rise]}]
+      set is_below [dict create]
+      foreach pin $below { dict set is_below $pin 1 }
+      set rest_late -1e30
+      set rest_early 1e30
+      set below_late -1e30
+      set below_early 1e30
+      dict for {pin arrival} $arrivals {
+        if {[dict exists $is_below $pin]} {
+          set below_late [expr {max($below_late, $arrival)}]
+          set below_early [expr {min($below_early, $arrival - $delay)}]
+        } else {
+          set rest_late [expr {max($rest_late, $arrival)}]
+          set rest_early [expr {min($rest_early, $arrival)}]
+        }
+      }
+      set new_late [expr {max($rest_late, $below_late - $delay)}]
+      set new_early [expr {min($rest_early, $below_early)}]
+      if {$new_late > $late || $new_late - $new_early > $bound} { continue }
+      if {$below_late > $best_key} {
+        set best_key $below_late
+        set best [list $cell $delay [llength $below] $below_late $new_late [expr {$new_late - $new_early}]]
+      }
+    }
+    if {$best eq ""} { break }
+    lassign $best cell delay count below_late new_late new_skew
+    utl::report [format "Clock trim: %s removed (%.1f ps, %d registers below, latest of them %.1f ps);\
+ latest %.1f -> about %.1f ps, skew about %.1f ps" \
+      [get_full_name $cell] $delay $count $below_late $late $new_late $new_skew]
+    set last [list [cpr_clock_remove_buffer $cell] $late]
+    incr removed
+    estimate_parasitics -placement
+  }
+  utl::report [format "Clock trim: %d buffers removed; register clock arrivals %.1f to %.1f ps" \
+    $removed $early $late]
+}
+
+cpr_clock_trim $::env(CPR_CLOCK_TRIM_SKEW)
