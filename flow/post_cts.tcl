@@ -7,6 +7,7 @@ source $::env(CPR_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source $::env(CPR_FLOW)/clock_trim.tcl
+source $::env(CPR_FLOW)/clock_leaves.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

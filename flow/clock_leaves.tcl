@@ -1,0 +1,112 @@
+# Clock leaf split, after the trim and before repair
+# A leaf buffer of a clock gate's tree can be left driving registers spread over 20 um or more.
+# After routing, the clock slew at TT on run r26's u_fwd gate leaves reached 61.7 ps against the
+# 60 ps limit, while the flow's estimates (clock wires on M5) read 50.7 ps at TT and 53.8 ps at
+# SS on the same kind of leaf. Each leaf net whose estimated slew at a register exceeds
+# CPR_CLOCK_LEAF_SLEW (ps, at the slow corner) is split in two: its registers are halved along
+# the longer side of their bounding box, and a second buffer of the same kind, fed from the same
+# net, drives the farther half from its centre, while the first moves to the centre of the
+# nearer half. Legalisation follows in the flow. Each split is reported.
+
+proc cpr_leaf_centre {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {int($sx / $count)}] [expr {int($sy / $count)}]]
+}
+
+# The tree builder's dummy loads drive nothing; they stay with the first buffer
+proc cpr_leaf_dummy {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+  }
+  return 1
+}
+
+proc cpr_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  # Leaf nets: a buffer driving register clock pins, and dummy loads
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew <= $limit} { continue }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set leaves [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $leaves {
+    set driver ""
+    set sinks {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      } elseif {![cpr_leaf_dummy [$iterm getInst]]} {
+        incr other
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $other > 0 || [llength $sinks] < 4} {
+      utl::report "Clock leaves: $name left as it is (not a buffer driving registers only)"
+      continue
+    }
+    # Halve along the longer side
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set keyed {}
+    foreach iterm $sinks {
+      lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set near {}
+    set far {}
+    foreach entry [lrange $keyed 0 [expr {$half - 1}]] { lappend near [lindex $entry 1] }
+    foreach entry [lrange $keyed $half end] { lappend far [lindex $entry 1] }
+    set input_net [[$driver findITerm A] getNet]
+    # The half nearer the driver keeps it
+    lassign [$driver getLocation] dx dy
+    lassign [cpr_leaf_centre $near] nx ny
+    lassign [cpr_leaf_centre $far] fx fy
+    if {abs($fx - $dx) + abs($fy - $dy) < abs($nx - $dx) + abs($ny - $dy)} {
+      lassign [list $far $near] near far
+      lassign [list $fx $fy $nx $ny] nx ny fx fy
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "${name}_split"]
+    set new_net [odb::dbNet_create $block "${name}_split"]
+    $new_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $new_net setNonDefaultRule [$net getNonDefaultRule] }
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setLocation $fx $fy
+    $buffer setPlacementStatus PLACED
+    $driver setLocation $nx $ny
+    utl::report [format "Clock leaves: %s split, %d registers stay on %s, %d move to %s" \
+      $name [llength $near] [$driver getName] [llength $far] [$buffer getName]]
+    incr split
+  }
+  utl::report "Clock leaves: $split leaf nets split above [format %.0f $limit] ps"
+  if {$split > 0} {
+    estimate_parasitics -placement
+  }
+}
+
+cpr_clock_leaves $::env(CPR_CLOCK_LEAF_SLEW)
