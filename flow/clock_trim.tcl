@@ -22,7 +22,7 @@ proc cpr_clock_pass_through {cell} {
   return [regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]
 }
 
-proc cpr_clock_input {cell} {
+proc cpr_trim_input {cell} {
   set name [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
   return [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
 }
@@ -127,7 +127,7 @@ proc cpr_clock_trim {skew_bound} {
       if {![llength $below] || [llength $below] == [dict size $arrivals]} { continue }
       set output [get_pins -of_objects $cell -filter "direction == output"]
       set delay [expr {[get_property $output arrival_max_rise] \
-                       - [get_property [cpr_clock_input $cell] arrival_max_rise]}]
+                       - [get_property [cpr_trim_input $cell] arrival_max_rise]}]
       set is_below [dict create]
       foreach pin $below { dict set is_below $pin 1 }
       set rest_late -1e30

@@ -1,13 +1,15 @@
 source $::env(CPR_FLOW)/clock_tree.tcl
-source $::env(CPR_FLOW)/scan_reorder.tcl
 
-# Port budgets again, now against the built tree, then setup and hold repair
+# Port budgets again, now against the built tree; the tree's padding trimmed and its long
+# leaves split; then the scan chains reordered by clock leaf, and setup and hold repair
 set ::clock_tree_built 1
 source $::env(CPR_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source $::env(CPR_FLOW)/clock_trim.tcl
 source $::env(CPR_FLOW)/clock_leaves.tcl
+source $::env(CPR_FLOW)/scan_reorder.tcl
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
