@@ -8,7 +8,10 @@
 # first, provided that with the registers below it made earlier by its delay the latest clock
 # arrival does not rise and the skew stays within CPR_CLOCK_TRIM_SKEW (ps) or within the skew
 # before the removal, whichever is larger. Arrivals are the flow's estimates (clock wires on M5),
-# read again after each removal. Each removal is reported. Needs the SDC and the estimates.
+# read again after each change. A removal after which the latest arrival rose or the skew left
+# that bound (the buffer's loads slow the net above) is undone, and the buffer is lifted
+# instead: fed from the net above the buffer that drives it, one stage earlier, and that too is
+# undone if it makes things worse. Each change is reported. Needs the SDC and the estimates.
 
 proc cpr_clock_sink_arrivals {} {
   set arrivals {}
@@ -88,8 +91,26 @@ proc cpr_clock_restore_buffer {record} {
   }
 }
 
+# Feeds a buffer from the net above the buffer that drives it; returns what undoes it, or ""
+proc cpr_clock_lift_buffer {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+  set above [[$driver findITerm A] getNet]
+  if {$above eq "NULL" || [llength [$above getBTerms]] > 0} { return "" }
+  $input disconnect
+  $input connect $above
+  return [list $input $net [$driver getName]]
+}
+
 proc cpr_clock_trim {skew_bound} {
   set removed 0
+  set lifted 0
   set kept {}
   set last ""
   while {1} {
@@ -100,20 +121,40 @@ proc cpr_clock_trim {skew_bound} {
       set late [expr {max($late, $arrival)}]
       set early [expr {min($early, $arrival)}]
     }
-    # A removal that made the latest arrival later, by loading the net above, is undone
+    # A change that made the latest arrival later or the skew wider than allowed is undone; a
+    # removal is then tried as a lift
     if {$last ne ""} {
-      lassign $last record last_late
-      if {$late > $last_late + 0.5} {
-        utl::report [format "Clock trim: %s restored, its removal moved the latest arrival from %.1f to %.1f ps" \
-          [lindex $record 0] $last_late $late]
-        cpr_clock_restore_buffer $record
-        lappend kept [lindex $record 0]
-        incr removed -1
+      lassign $last kind record last_late last_bound
+      set last ""
+      if {$late > $last_late + 0.5 || $late - $early > $last_bound + 0.5} {
+        if {$kind eq "remove"} {
+          set name [lindex $record 0]
+          utl::report [format "Clock trim: %s restored, its removal left arrivals %.1f to %.1f ps" \
+            $name $early $late]
+          cpr_clock_restore_buffer $record
+          incr removed -1
+          set undo [cpr_clock_lift_buffer [get_cells $name]]
+          if {$undo ne ""} {
+            utl::report "Clock trim: $name lifted above [lindex $undo 2]"
+            set last [list lift $undo $last_late $last_bound]
+            incr lifted
+          } else {
+            lappend kept $name
+          }
+        } else {
+          lassign $record input net driver
+          set name [[$input getInst] getName]
+          utl::report [format "Clock trim: %s put back below %s, the lift left arrivals %.1f to %.1f ps" \
+            $name $driver $early $late]
+          $input disconnect
+          $input connect $net
+          incr lifted -1
+          lappend kept $name
+        }
         estimate_parasitics -placement
-        set last ""
         continue
       }
-      set last ""
+      if {$kind eq "lift"} { lappend kept [[[lindex $record 0] getInst] getName] }
     }
     set bound [expr {max($skew_bound, $late - $early)}]
 
@@ -156,12 +197,12 @@ proc cpr_clock_trim {skew_bound} {
     utl::report [format "Clock trim: %s removed (%.1f ps, %d registers below, latest of them %.1f ps);\
  latest %.1f -> about %.1f ps, skew about %.1f ps" \
       [get_full_name $cell] $delay $count $below_late $late $new_late $new_skew]
-    set last [list [cpr_clock_remove_buffer $cell] $late]
+    set last [list remove [cpr_clock_remove_buffer $cell] $late $bound]
     incr removed
     estimate_parasitics -placement
   }
-  utl::report [format "Clock trim: %d buffers removed; register clock arrivals %.1f to %.1f ps" \
-    $removed $early $late]
+  utl::report [format "Clock trim: %d buffers removed, %d lifted; register clock arrivals %.1f to %.1f ps" \
+    $removed $lifted $early $late]
 }
 
 cpr_clock_trim $::env(CPR_CLOCK_TRIM_SKEW)
