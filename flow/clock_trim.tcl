@@ -8,10 +8,11 @@
 # first, provided that with the registers below it made earlier by its delay the latest clock
 # arrival does not rise and the skew stays within CPR_CLOCK_TRIM_SKEW (ps) or within the skew
 # before the removal, whichever is larger. Arrivals are the flow's estimates (clock wires on M5),
-# read again after each change. A removal after which the latest arrival rose or the skew left
-# that bound (the buffer's loads slow the net above) is undone, and the buffer is lifted
-# instead: fed from the net above the buffer that drives it, one stage earlier, and that too is
-# undone if it makes things worse. Each change is reported. Needs the SDC and the estimates.
+# read again after each change. When a removal makes the latest arrival rise or the skew leave
+# that bound, because the buffer's loads slow the net above, the driver of that net is first
+# enlarged to CPR_CLOCK_TRIM_DRIVER; if that does not mend it, both are undone and the buffer is
+# lifted instead: fed from the net above the buffer that drives it, one stage earlier, which too
+# is undone if it makes things worse. Each change is reported. Needs the SDC and the estimates.
 
 proc cpr_clock_sink_arrivals {} {
   set arrivals {}
@@ -111,6 +112,7 @@ proc cpr_clock_lift_buffer {cell} {
 proc cpr_clock_trim {skew_bound} {
   set removed 0
   set lifted 0
+  set upsized 0
   set kept {}
   set last ""
   while {1} {
@@ -128,6 +130,30 @@ proc cpr_clock_trim {skew_bound} {
       set last ""
       if {$late > $last_late + 0.5 || $late - $early > $last_bound + 0.5} {
         if {$kind eq "remove"} {
+          # First the driver of the net that took the loads, at the root buffer's size
+          set driver ""
+          foreach iterm [[lindex $record 4] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+          }
+          set larger [[ord::get_db] findMaster $::env(CPR_CLOCK_TRIM_DRIVER)]
+          if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] \
+                && [[$driver getMaster] getWidth] < [$larger getWidth]} {
+            set old [[$driver getMaster] getName]
+            utl::report [format "Clock trim: %s removed but arrivals %.1f to %.1f ps; %s from %s to %s" \
+              [lindex $record 0] $early $late [$driver getName] $old [$larger getName]]
+            $driver swapMaster $larger
+            set last [list upsize [list $record $driver $old] $last_late $last_bound]
+            estimate_parasitics -placement
+            continue
+          }
+          set kind upsize
+          set record [list $record "" ""]
+        }
+        if {$kind eq "upsize"} {
+          lassign $record record driver old
+          if {$driver ne ""} {
+            $driver swapMaster [[ord::get_db] findMaster $old]
+          }
           set name [lindex $record 0]
           utl::report [format "Clock trim: %s restored, its removal left arrivals %.1f to %.1f ps" \
             $name $early $late]
@@ -155,6 +181,7 @@ proc cpr_clock_trim {skew_bound} {
         continue
       }
       if {$kind eq "lift"} { lappend kept [[[lindex $record 0] getInst] getName] }
+      if {$kind eq "upsize"} { incr upsized }
     }
     set bound [expr {max($skew_bound, $late - $early)}]
 
@@ -201,8 +228,8 @@ proc cpr_clock_trim {skew_bound} {
     incr removed
     estimate_parasitics -placement
   }
-  utl::report [format "Clock trim: %d buffers removed, %d lifted; register clock arrivals %.1f to %.1f ps" \
-    $removed $lifted $early $late]
+  utl::report [format "Clock trim: %d buffers removed (%d with their driver enlarged), %d lifted;\
+ register clock arrivals %.1f to %.1f ps" $removed $upsized $lifted $early $late]
 }
 
 cpr_clock_trim $::env(CPR_CLOCK_TRIM_SKEW)

@@ -89,6 +89,7 @@ export HOLD_SLACK_MARGIN = 15
 # latest registers first, wherever the latest clock arrival does not rise and the skew on the
 # flow's estimates stays within this bound in ps (or within the skew before, if larger).
 export CPR_CLOCK_TRIM_SKEW = 65
+export CPR_CLOCK_TRIM_DRIVER = BUFx24_ASAP7_75t_SL
 # flow/clock_leaves.tcl then splits each leaf net whose estimated clock slew at SS exceeds this
 # many ps: run r26's u_fwd gate leaves read 45 to 50 ps here and 59.5 to 61.7 ps at TT after
 # routing, against the 60 ps limit.
