@@ -14,6 +14,13 @@ times on each machine are in ``runs/README.rst``.
 ``build/flow``, and a stage is redone when its inputs are newer:
 
 1. ``make route``: synthesis, floorplan, placement, clock tree and routing.
+   The floorplan takes the fixed footprint of ``flow/config.mk`` and stops
+   when the synthesized area is more than a point from the planned
+   utilization (``flow/outline.tcl``). After the tree builder,
+   ``flow/post_cts.tcl`` removes its delay buffers and register root buffer
+   where the latest clock arrival does not rise (``flow/clock_trim.tcl``),
+   splits leaf nets with a high estimated clock slew (``flow/clock_leaves.tcl``),
+   reorders the scan chains by clock leaf and repairs setup and hold.
 2. ``make eco``: the ECO stage on the routed database (``flow/eco.tcl``). It
    extracts the routed block, buffers nets within 5 % of the slew or
    capacitance limit, mends negative setup or hold, destroys the wires of the
@@ -21,7 +28,7 @@ times on each machine are in ``runs/README.rst``.
    the router found a pin without access), routes again and writes fill,
    extraction and GDS to ``build/flow/results/asap7/cpr/eco``. This is the
    closed block, ``cpr``. When anything changed, the router works over the
-   whole die again (run r26's record).
+   whole die again (2 h 23 min for five new cells in run r26's record).
 3. Our reset check, once, on the RTL (``scripts/reset_xcheck.py``), then the
    whole ``signoff run signoff/cpr.toml`` on the closed block and our own
    checks on it (``make signoff-own``).

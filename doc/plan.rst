@@ -443,10 +443,15 @@ against the estimate.
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized area. Counting every flop at the size
-of its scan twin, the cells need 16,702 um2 and the eight SRAMs 5,618 um2. At
-53 % utilization and 1.7:1 that gives a core of 267.6 x 157.4 um
-(``flow/outline.tcl``, run r05), against 214 x 126 um in the first estimate.
+The die is a fixed footprint, the one given to chip integration:
+269.244 x 159.300 um (42,891 um2, against the goal of at most 42,900), with the
+core 1.08 um inside it on each side, 267.084 x 157.140 um at 1.70:1
+(``flow/config.mk``, ``flow/outline.tcl``). Counting every flop at the size of
+its scan twin, the synthesized cells need 17,118 um2 and the eight SRAMs
+5,618 um2, which fill 54.2 % of that core (run r27). The planned utilization is
+54 %: the floorplan stops when synthesis lands more than a point away from it,
+and the floorplan and own utilization checks hold the placed and routed block
+to 52 to 62 %. The first estimate was 214 x 126 um.
 
 RTL freeze
 ----------

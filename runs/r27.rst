@@ -1,0 +1,121 @@
+r27: the die held to the footprint, the clock tree trimmed, a build from synthesis
+===================================================================================
+
+Run r26 routed main's RTL and failed sign-off of ``cpr`` on the die area goal
+(43,878 um2 against at most 42,900) and the clock slew at TT (61.7 ps against
+60 at 4 of 19,275 register clock pins); our own clock check failed insertion
+(360.1 ps from the pin against 350, skew 59.6 ps). This run takes each of the
+three to its cause, mends it in the flow, and builds again from synthesis.
+
+The die
+-------
+
+``flow/outline.tcl`` sized the core from the synthesized area at a planned
+53 %, so the flops of the mixed-size rate mend grew the die. The die is now
+the footprint given to chip integration, release 1.1's 269.244 x 159.300 um
+(42,891 um2), set in ``flow/config.mk`` with the core 1.08 um inside it
+(75964d6). The planned utilization becomes 54 %, the floorplan stops when the
+synthesized area lands more than a point from it, and the floorplan check and
+the own utilization check hold 52 to 62 %. r27's floorplan log::
+
+    Outline: cells 17118.2 um2 (scan twins), macros 5617.9 um2, core 267.084 x 157.140 um at 54.2%
+
+Clock insertion
+---------------
+
+r26's routed block (``6_final.odb`` with its SPEF, SS, our grouping of every
+register and SRAM clock pin by the clock gate above it, arrivals with the
+chip driver's 6.6 ps):
+
+================================ ===== ====== ===== =================================
+group                            max   min    mean  builder's delay buffers above
+================================ ===== ====== ===== =================================
+``u_fwd.head_gate``              366.0 352.0  360.0 ``delaybuf_3``, ``_4``, ``_5``
+ungated registers and SRAMs      364.4 320.3  333.8 (register root ``clkbuf_regs_0``)
+``u_fwd.g_fifo[9]``              360.7 341.6  348.3 ``delaybuf_5``
+``u_ingress.g_desc[37]``         354.8 351.6  352.8 ``delaybuf_1``, ``_6``
+``u_itx_row.storage[9]`` half 1  350.7 341.8  346.6 none
+``u_pbuf.g_slot[1]``             315.7 306.4  310.5 none
+================================ ===== ====== ===== =================================
+
+So the latest registers sat below padding that the tree builder sets on its
+own delay model: the delay buffers over the clock gates' tree and the register
+tree's root buffer, which drives one load. The unpadded branches came at
+350.7 ps at most. The same grouping on r26's tree database with the flow's
+estimates (clock wires on M5) read 21 to 25 ps later for most groups, but
+only 14 to 16 ps later for the u_fwd gates, so the estimates rank those
+branches too early.
+
+``flow/clock_trim.tcl`` (cbe8368, c41b772, 013a887), sourced by
+``flow/post_cts.tcl`` before repair, removes ``delaybuf_*`` and
+``clkbuf_regs_0_*`` buffers one at a time, latest registers first, while the
+estimated latest arrival does not rise and the skew stays within 65 ps. When a
+removal slows the net that takes the loads, that net's driver is first
+enlarged to BUFx24; if that fails both are undone and the buffer is fed one
+stage earlier instead, and that too is undone if it makes things worse.
+
+On r26's tree database, with our own clock check on the flow's estimates,
+insertion went from 321.1-382.5 ps to 318.6-369.3 ps from the pin and skew
+from 61.4 to 50.7 ps: six buffers removed, one restored, 314 s on four
+threads. The latest register became ``u_itx_row.storage[9]``, an unpadded
+branch.
+
+Clock slew
+----------
+
+The four pins over 60 ps in r26's sign-off, and the next ones up to 59.5 ps,
+are all on leaf buffers of the u_fwd gates' trees: ``clkbuf_3_5_0`` of
+``u_fwd.g_fifo[9]`` drives eight registers spread across the gate's box. Our
+slew reading of r26's routed block at TT gave 61.7 ps at most; the same leaves
+read 50.7 ps at TT and 53.8 ps at SS on the tree database with estimates.
+
+``flow/clock_leaves.tcl`` (852f33b) halves each leaf net whose estimated slew
+at SS exceeds 42 ps and drives the farther half from a second buffer of the
+same kind. On r26's trimmed tree it split 16 u_fwd leaves and the highest
+estimated slew at TT fell from 50.7 to 36.9 ps. The scan chains are reordered
+by clock leaf after the split (8506528), so they follow the final leaves.
+
+The build
+---------
+
+r27 is ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in one clone and build
+folder (``/var/cache/coruh-cpr/r27``), started clean at 75964d6 and taken back
+to the tree stage three times as the trim grew (c41b772, 013a887). The first
+of those restarts was not stopped when the second began, since the stop
+command matched the memory sampler instead of the build, and the two wrote the
+tree stage into one folder; both were stopped and every output from the tree
+stage on was removed before the third start at 013a887. Synthesis, floorplan
+and placement are those of the first start, whose inputs the later commits do
+not change.
+
+- Synthesis: 118,784 cells, as in r26.
+- Floorplan: core 267.084 x 157.140 um at 54.2 % (above).
+- Tree stage (013a887), 18 min: the trim removed eight buffers, one of them
+  with its driver enlarged, and the leaf split eight u_fwd leaves; repair
+  added 1,642 hold buffers. Our own clock check on the tree database with
+  estimates: 318.6 to 368.7 ps from the pin (mean 347.1), skew 50.1 ps, latest
+  ``u_itx_row.storage[6]``, earliest ``u_fwd.fifo_head[5]``. The u_fwd gates
+  now come at 352.4 ps at most with the driver, against 377.0 ps before the
+  trim on the same placement.
+
+Not kept: an ECO router window
+------------------------------
+
+The ECO stage reroutes the whole die (r26: 2 h 23 min for five new cells). A
+trial of ``flow/eco.tcl`` kept global-route guides only on the touched nets and
+on the nets of cells within 10 um of a changed cell or of a pin on a touched
+net (17,415 of 123,580 nets), so that the router would keep every other wire
+as it is. On r26's base database it added the same five cells; track
+assignment then took 89,391 vertical wires against 542,427, but the first
+pass found 776 markers at 30 % and 1,195 at 60 %, against 781 and 1,205 in
+r26's whole-die ECO, at about the same pace. The markers therefore come with
+the reloaded routing itself, not with the guides of untouched nets, and a
+window leaves them on nets the router may not touch. The trial was stopped at
+60 % of its first pass and is not in the tree. On the flow's small test
+design the same window mode ended clean.
+- Global routing: no overflow, 937,272 um of global-route wire before repair;
+  repair at that stage found 63 slew violations and one capacitance violation
+  (87 buffers in 54 nets, 21 resized).
+
+The run continues into detailed routing; this record gives what it has
+reached.
