@@ -31,8 +31,10 @@ Release 1.1 is commit 94bb7a4, built by run r25: one uninterrupted
 recovered one, `cpr_vt`, is named. Main carries a later RTL (6680d41) that
 keeps the full rate on streams that change transform size between blocks,
 which release 1.1 does not. Its layout run r26 routed it and failed sign-off
-on the die area and the clock slew (`runs/r26.rst`), so the layout figures
-below are release 1.1's, and the rate rows give both RTLs.
+on the die area and the clock slew (`runs/r26.rst`). Run r27 builds it again
+with the die held to release 1.1's footprint and a trimmed clock tree, and had
+reached detailed routing when this was written (`runs/r27.rst`). The layout
+figures below are therefore release 1.1's, and the rate rows give both RTLs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -53,7 +55,7 @@ below are release 1.1's, and the rate rows give both RTLs.
 | TT leakage | recorded, lower after recovery | `cpr` 1.348 mW, `cpr_vt` 1.300 mW | r25, `own_metric.py vt`, 94bb7a4 |
 | `cpr_vt` sign-off | SIGNOFF PASS with the mix met | PASS, setup +8.7 ps, hold +5.0 ps at FF | r25, sign-off, 94bb7a4 |
 | placed cells | about 50,000 | 120,999 other than taps, fill and decaps | r25, 94bb7a4 |
-| outline | 53 % at start, about 1.7:1 | die 269.24 x 159.30 um (42,891 um2), 56.2 % with the SRAMs | r25, 94bb7a4 |
+| outline | die area at most 42,900 um2; fixed footprint 269.244 x 159.300 um, 1.7:1 | die 269.24 x 159.30 um (42,891 um2), 56.2 % with the SRAMs; main's synthesized area fills 54.2 % of the fixed core (plan 54 %) | r25, 94bb7a4; r27 floorplan, 75964d6 |
 
 The 128-bit prediction port carries exactly four pixels a beat, and the in-band
 header of each packet takes one more beat. A 64x64 block therefore needs at
@@ -69,9 +71,9 @@ check-views` passed, `runs/signoff.csv` was recorded from that build, and
 `signoff run --release` passed on both levels (`runs/r25.rst`). Its build took
 3 h 5 min, peaks at 34.1 GB in the detailed router and leaves at least 13.6 GB
 available at every sample. The utilization check of that build had no bound.
-`make signoff` now holds each level to the floorplan's bounds of 51 to 61 %,
-and release 1.1's recorded cell area gives 56.2 %, which was not measured
-again.
+`make signoff` now holds each level to the floorplan's bounds of 52 to 62 %
+around the planned 54 %, and release 1.1's recorded cell area gives 56.2 %,
+which was not measured again.
 
 Release 1.1 misses the sustained rate on streams that change transform size
 between blocks, as the rate rows above show. Its transpose and reorder buffers
@@ -115,28 +117,45 @@ stopped, so release 1.2 is not signed off. Of our own checks on `cpr`, scan,
 vt and utilization (56.2 %) passed and the clock check failed: insertion from
 the pin reached 360.1 ps against 350, with 59.6 ps of skew.
 
+Run r27 (`runs/r27.rst`) takes each of r26's three misses to its cause:
+
+- The die is now a fixed footprint, release 1.1's 269.244 x 159.300 um
+  (42,891 um2), with a planned utilization of 54 %; main's synthesized area
+  fills 54.2 % of its core (75964d6).
+- In r26's routed block the latest clock pins sat below padding that the tree
+  builder sets on its own delay model (its delay buffers and the register
+  tree's root buffer). `flow/clock_trim.tcl` removes it where the estimated
+  latest arrival does not rise; on r26's tree database with estimates, our
+  clock check went from 321.1-382.5 ps to 318.6-369.3 ps from the pin.
+- r26's clock slew misses were all on long leaves of the u_fwd gates' trees,
+  which `flow/clock_leaves.tcl` now splits.
+
+r27 is `make signoff THREADS=14 SIGNOFF_ARGS=--record`, started clean at
+75964d6 and taken back to the tree stage at 013a887. Its tree stage read 318.6
+to 368.7 ps from the pin with estimates (skew 50.1 ps), and global routing
+ended with no overflow; detailed routing, the ECO stage and sign-off had not
+run when this was written.
+
 Open:
 
-- The rate on streams that mix transform sizes is mended in the RTL and
-  routed (r26), but release 1.2 is not signed off: its die must be held to
-  the 42,900 um2 goal (a fixed outline or a higher planned utilization, which
-  also moves the utilization check's bounds), its clock slew brought under
-  60 ps at TT and its insertion under 350 ps (360.1 ps in r26), and the build run again from the floorplan, then the record,
-  sign-off and release runs on both levels.
+- Release 1.2 is not signed off: r27 must route, then pass sign-off with the
+  record on both levels, our own checks (clock insertion among them, where
+  the estimates leave about as much room as r26's routing took), the Vt
+  recovery, the views and the release runs.
 - The ECO stage reroutes the whole die in detailed routing even for five new
-  cells (2 h 23 min in r26). The slew repair needs a buffer or a larger
-  driver (a Vt swap of the driver alone left 323.6 ps against 320), so
-  avoiding the reroute needs more slew and SRAM hold margin before routing;
-  it is not built.
+  cells (2 h 23 min in r26). A window that kept the router's guides only near
+  the changes did not help: the same markers came up in the first pass, on
+  wires the window no longer lets the router touch (`runs/r27.rst`).
 - The block is 120,999 placed cells (release 1.1) against the requirements'
   estimate of about 50,000 (`signoff/pending`). Main's RTL synthesizes to
   118,784 cells and places to 124,252 before the ECO stage (r26), of which the two transform passes take about 63,500 and the
   flip-flops 19,275 (`doc/plan.rst`, section Size and outline); sign-off's own
   size bar (150,000) passed on release 1.1.
-- Clock insertion meets 350 ps from the pin by 4.0 ps (352.1 ps with the
-  chip's driver). The trunk costs about 115 ps before the root, mostly in the
-  resistance of its two long nets, which the spacing rule does not lower; the
-  platform's M4 to M7 allow no width between 1x and 5x.
+- Clock insertion has little room: release 1.1 met 350 ps from the pin by
+  4.0 ps (352.1 ps with the chip's driver) and r26 missed it by 10.1 ps. The
+  trunk costs about 115 ps before the root, mostly in the resistance of its
+  two long nets, which the spacing rule does not lower; the platform's M4 to
+  M7 allow no width between 1x and 5x.
 - The 8x8 latency is exactly at its bound of 40 cycles.
 - The pixel lanes are fixed at 4, the only count that meets the rate and the
   8x8 latency, so the plan's `LANES` parameter is not built (`doc/plan.rst`,
