@@ -565,7 +565,14 @@ The register tree has about seven binary levels of BUFx12 and BUFx24, with
 clusters of about 30 registers on each leaf. The 231 clock gates sit on a tree
 of their own, clustered eight to a leaf within 20 um so that its leaf wires
 stay short, and each gate has a small tree below it. The builder balances the
-two by delaying the register tree. Clock buffers and gates are SLVT, about 3 %
+two on its own delay model, with a root buffer of their own ahead of the
+ungated registers and delay buffers over the gates' tree. After routing, the
+registers below that padding came latest (run r26), so the flow removes it
+wherever the estimated latest arrival does not rise and the skew stays within
+65 ps, enlarging the driver that takes a removed buffer's loads when the
+removal slows it (``flow/clock_trim.tcl``), and splits leaf nets whose
+estimated slew is high, which were the u_fwd gates' long leaves
+(``flow/clock_leaves.tcl``). Clock buffers and gates are SLVT, about 3 %
 of the cells. The SRAM clock pins are taken off the clock net before the tree
 is built, because the builder would clock them well ahead of the registers,
 and each is then put on the leaf net of the nearest register that no gate

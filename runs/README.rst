@@ -128,6 +128,8 @@ r26   6680d41    detailed route,                                          0
       c070244    resumed
 r26   6680d41    routed, ECO,     +8.1      0         4.8                 0     18,344     not read
       9002cfc    signoff run
+r27   6680d41    global route,    +3.8      0         15.0    0                 not read   not read
+      013a887    repaired
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
@@ -143,7 +145,7 @@ placement and has its own table.
 
 Records: ``r01.rst`` to ``r15.rst``, ``r17.rst``, ``r18.rst``, ``r20.rst``,
 ``r22.rst`` (which also records r21), ``r23.rst`` (which also records
-r24), ``r25.rst`` and ``r26.rst``; run r16
+r24), ``r25.rst``, ``r26.rst`` and ``r27.rst``; run r16
 was lost with its machine in detailed routing (``r17.rst``), and run r19, a clean build
 of 2bc10fc, was stopped in global routing when its session ended and has no record. Runs r10, r11 and r13 are built from a
 clean checkout, r10 with the flow of 6446b49, r11 with that of dedac28 and
@@ -231,4 +233,6 @@ on 28d7d24 beside ``make release-cpr`` of r20, 12 minutes (720 s) on c244d82
 beside ``make release-cpr`` of r22, 10 minutes (622 s) on afb5531 alone, 23 minutes (1,407 s) on b765989 at a
 lower priority beside the detailed routing of r24, and 18 minutes (07:36 to
 07:54) on 9e274e1 at a lower priority beside the ECO stage's detailed routing
-of r26, where the machine's available memory fell to 2,896 MB.
+of r26, where the machine's available memory fell to 2,896 MB, 21 minutes
+(15:39 to 16:00) on 852f33b beside the placement and tree stage of r27, and
+22 minutes (17:42 to 18:04) on b1d8d59 beside r27's global routing.

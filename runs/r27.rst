@@ -113,9 +113,11 @@ the reloaded routing itself, not with the guides of untouched nets, and a
 window leaves them on nets the router may not touch. The trial was stopped at
 60 % of its first pass and is not in the tree. On the flow's small test
 design the same window mode ended clean.
-- Global routing: no overflow, 937,272 um of global-route wire before repair;
-  repair at that stage found 63 slew violations and one capacitance violation
-  (87 buffers in 54 nets, 21 resized).
+- Global routing (1 h 5 min): no overflow, 937,272 um of global-route wire
+  before repair. Repair found 63 slew violations and one capacitance
+  violation (87 buffers in 54 nets, 21 resized), then setup at 4,398
+  endpoints, ending at +3.8 ps on the flow's 25 ps margin (r26: +4.3 ps), and
+  added 384 hold buffers to a 15 ps hold margin. Setup repair took 46 min.
+- Detailed routing started at 18:18 on 14 threads.
 
-The run continues into detailed routing; this record gives what it has
-reached.
+The run continues; this record gives what it has reached.
