@@ -118,6 +118,10 @@ design the same window mode ended clean.
   violation (87 buffers in 54 nets, 21 resized), then setup at 4,398
   endpoints, ending at +3.8 ps on the flow's 25 ps margin (r26: +4.3 ps), and
   added 384 hold buffers to a 15 ps hold margin. Setup repair took 46 min.
-- Detailed routing started at 18:18 on 14 threads.
+- Detailed routing started at 18:18 on 14 threads. Markers after each pass,
+  with r26's beside them: 33,625 (35,406) after the first, 3,853 (3,957)
+  after the second. Until 20:19 the router's resident memory peaked at
+  35,784 MB and the machine kept at least 11,806 MB available
+  (``build/memlog-resume3.tsv``).
 
 The run continues; this record gives what it has reached.
