@@ -130,6 +130,8 @@ r26   6680d41    routed, ECO,     +8.1      0         4.8                 0     
       9002cfc    signoff run
 r27   6680d41    global route,    +3.8      0         15.0    0                 not read   not read
       013a887    repaired
+r27   6680d41    detailed route,                                          0
+      013a887    seven passes
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the

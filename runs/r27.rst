@@ -118,10 +118,11 @@ design the same window mode ended clean.
   violation (87 buffers in 54 nets, 21 resized), then setup at 4,398
   endpoints, ending at +3.8 ps on the flow's 25 ps margin (r26: +4.3 ps), and
   added 384 hold buffers to a 15 ps hold margin. Setup repair took 46 min.
-- Detailed routing started at 18:18 on 14 threads. Markers after each pass,
-  with r26's beside them: 33,625 (35,406) after the first, 3,853 (3,957)
-  after the second. Until 20:19 the router's resident memory peaked at
-  35,784 MB and the machine kept at least 11,806 MB available
-  (``build/memlog-resume3.tsv``).
+- Detailed routing (18:18 to 21:59, 3 h 41 min on 14 threads, peak 36.7 GB
+  by the flow's log): no marker after seven passes, 724,208 um of wire and
+  1,275,222 vias. Markers after each pass, with r26's beside them: 33,625
+  (35,406), 3,853 (3,957), 2,293 (2,300), 103 (66), 6 (6), 3 (6), 0 (0). The
+  machine kept at least 11,806 MB available (``build/memlog-resume3.tsv``).
+- The ECO stage began with its extraction at 22:03.
 
 The run continues; this record gives what it has reached.
