@@ -33,7 +33,7 @@ keeps the full rate on streams that change transform size between blocks,
 which release 1.1 does not. Its layout run r26 routed it and failed sign-off
 on the die area and the clock slew (`runs/r26.rst`). Run r27 builds it again
 with the die held to release 1.1's footprint and a trimmed clock tree, and had
-reached detailed routing when this was written (`runs/r27.rst`). The layout
+routed when this was written (`runs/r27.rst`). The layout
 figures below are therefore release 1.1's, and the rate rows give both RTLs.
 
 | target | specification | measured | run, commit |
@@ -132,9 +132,10 @@ Run r27 (`runs/r27.rst`) takes each of r26's three misses to its cause:
 
 r27 is `make signoff THREADS=14 SIGNOFF_ARGS=--record`, started clean at
 75964d6 and taken back to the tree stage at 013a887. Its tree stage read 318.6
-to 368.7 ps from the pin with estimates (skew 50.1 ps), and global routing
-ended with no overflow; detailed routing, the ECO stage and sign-off had not
-run when this was written.
+to 368.7 ps from the pin with estimates (skew 50.1 ps), global routing ended
+with no overflow, and detailed routing with no marker after seven passes
+(3 h 41 min). The ECO stage had begun and sign-off had not run when this was
+written.
 
 Open:
 
