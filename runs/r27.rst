@@ -123,6 +123,17 @@ design the same window mode ended clean.
   1,275,222 vias. Markers after each pass, with r26's beside them: 33,625
   (35,406), 3,853 (3,957), 2,293 (2,300), 103 (66), 6 (6), 3 (6), 0 (0). The
   machine kept at least 11,806 MB available (``build/memlog-resume3.tsv``).
-- The ECO stage began with its extraction at 22:03.
+- The ECO stage, on the extracted routed block: setup -7.66 ps at SS (four
+  endpoints, total -14.1 ps, in ``u_itx_row``'s transform tree), hold
+  -0.72 ps, no slew or capacitance repair. Its repair swapped the input pins
+  of two instances, which met setup (+0.3 ps), and added one hold buffer.
+  ``flow/eco.tcl`` marks for rerouting only the nets of added cells and of
+  cells whose master or location changed, so the two swapped instances' nets
+  would have kept wires that end at the wrong pins. The stage was stopped in
+  its detailed routing at 22:14, and nothing after it ran.
+
+Open: the ECO stage must count pin swaps as changes (or repair without
+them), then route, and the sign-off, own checks, Vt recovery, views and
+release runs follow.
 
 The run continues; this record gives what it has reached.

@@ -134,8 +134,9 @@ r27 is `make signoff THREADS=14 SIGNOFF_ARGS=--record`, started clean at
 75964d6 and taken back to the tree stage at 013a887. Its tree stage read 318.6
 to 368.7 ps from the pin with estimates (skew 50.1 ps), global routing ended
 with no overflow, and detailed routing with no marker after seven passes
-(3 h 41 min). The ECO stage had begun and sign-off had not run when this was
-written.
+(3 h 41 min). Its ECO stage found setup at -7.66 ps on four endpoints and
+mended it by swapping the input pins of two instances, whose nets the stage
+does not yet route again; it was stopped, and sign-off has not run.
 
 Open:
 
