@@ -1,6 +1,7 @@
 # Timing and slew ECO on the routed block
-# Repair reads extracted parasitics for each corner. Only new, resized or moved cells may move,
-# and only their nets lose their wires, so the router keeps every other net as it is.
+# Repair reads extracted parasitics for each corner. Only new, resized or moved cells may move.
+# Only their nets, and those of cells whose pins were swapped, lose their wires; the router
+# starts every other net from its routed wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
@@ -23,11 +24,20 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Cells before the repair
+# Cells before the repair: master, location and the net on each pin
+# The pin map catches pin swaps, which change neither master nor location.
+proc cpr_eco_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
 set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [cpr_eco_pins $inst]]
 }
 
 global_route -start_incremental
@@ -54,7 +64,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of every new, resized or moved cell lose their wires
+# Nets of every new, resized, moved or reconnected cell lose their wires
 # CPR_ECO_UNROUTE names further nets, such as those the router reports without pin access
 # (DRT-1231) on a first attempt.
 set touched {}
@@ -67,9 +77,13 @@ foreach inst [$block getInsts] {
   if {![info exists before($name)]} {
     incr added
     puts $report "added $name $master"
-  } elseif {$before($name) ne [list $master [$inst getLocation]]} {
+  } elseif {$before($name) ne [list $master [$inst getLocation] [cpr_eco_pins $inst]]} {
     incr changed
-    puts $report "changed $name [lindex $before($name) 0] -> $master"
+    set how {}
+    if {[lindex $before($name) 0] ne $master} { lappend how "[lindex $before($name) 0] -> $master" }
+    if {[lindex $before($name) 1] ne [$inst getLocation]} { lappend how moved }
+    if {[lindex $before($name) 2] ne [cpr_eco_pins $inst]} { lappend how "pins reconnected" }
+    puts $report "changed $name [join $how {, }]"
   } else {
     continue
   }
@@ -93,7 +107,7 @@ foreach name [lsort [dict keys $touched]] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 close $report
-utl::report "ECO: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+utl::report "ECO: $added cells added, $changed resized, moved or reconnected, [dict size $touched] nets to route again"
 
 global_route -end_incremental
 
