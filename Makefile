@@ -52,9 +52,15 @@ final: route
 
 # Slew and timing ECO on the routed block, before fill: repair on extracted parasitics (or on
 # CPR_ECO_SPEF, given as corner and file pairs), route the touched nets again, then fill,
-# extraction and GDS in results/asap7/cpr/eco. It repairs only what misses a sign-off limit,
-# with slew and capacitance held 5 % inside theirs, and skips the router when nothing changed.
+# extraction and GDS in results/asap7/cpr/eco. It repairs what misses a sign-off limit, with slew
+# and capacitance held 5 % inside theirs and setup and hold CPR_ECO_SETUP_MARGIN and
+# CPR_ECO_HOLD_MARGIN (ps) inside, and skips the router when nothing changed. The margins cover
+# the reroute that follows any change: the router then works over the whole die again. Run r27
+# went from +3.8 ps of setup after global-route repair to -7.66 ps once routed, and its ECO
+# mended that by pin swaps that leave no slack to spare.
 ECO = $(WORK)/results/asap7/cpr/eco
+CPR_ECO_SETUP_MARGIN ?= 3
+CPR_ECO_HOLD_MARGIN ?= 2
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco CORNERS='slow fast' NUM_CORES=$(ROUTE_THREADS)
 CPR_ECO_SPEF ?= slow $(ECO)/5_2_route_base.spef fast $(ECO)/5_2_route_base.spef
 # Nets whose wires the ECO destroys and routes again beside the touched ones. The router stopped
@@ -66,14 +72,15 @@ CPR_ECO_UNROUTE ?= net21184
 eco: route
 	$(MAKE) $(ECO)/6_final.odb
 
-$(ECO)/6_final.odb: $(RESULTS)/5_2_route.odb $(CURDIR)/flow/eco_extract.tcl $(CURDIR)/flow/eco.tcl \
-    $(CURDIR)/flow/cpr_func.sdc
+$(ECO)/6_final.odb: $(RESULTS)/5_2_route.odb $(CURDIR)/flow/eco_names.tcl $(CURDIR)/flow/eco_extract.tcl \
+    $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/cpr_func.sdc
 	mkdir -p $(ECO)
 	cp $(RESULTS)/5_2_route.odb $(ECO)/5_2_route_base.odb
 	cp $(RESULTS)/5_1_grt.sdc $(ECO)/5_1_grt.sdc
 	rm -f $(ECO)/5_2_route.odb $(ECO)/5_3_* $(ECO)/5_route.* $(ECO)/6_*
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl RUN_LOG_NAME_STEM=5_2_eco_names run
 	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract run
-	$(ORFS_ECO) CPR_ECO_SPEF='$(CPR_ECO_SPEF)' CPR_ECO_UNROUTE='$(CPR_ECO_UNROUTE)' CPR_ECO_SETUP_MARGIN=0 CPR_ECO_HOLD_MARGIN=0 CPR_ECO_SLEW_MARGIN=5 \
+	$(ORFS_ECO) CPR_ECO_SPEF='$(CPR_ECO_SPEF)' CPR_ECO_UNROUTE='$(CPR_ECO_UNROUTE)' CPR_ECO_SETUP_MARGIN=$(CPR_ECO_SETUP_MARGIN) CPR_ECO_HOLD_MARGIN=$(CPR_ECO_HOLD_MARGIN) CPR_ECO_SLEW_MARGIN=5 \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
