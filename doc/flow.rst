@@ -22,13 +22,19 @@ times on each machine are in ``runs/README.rst``.
    splits leaf nets with a high estimated clock slew (``flow/clock_leaves.tcl``),
    reorders the scan chains by clock leaf and repairs setup and hold.
 2. ``make eco``: the ECO stage on the routed database (``flow/eco.tcl``). It
-   extracts the routed block, buffers nets within 5 % of the slew or
-   capacitance limit, mends negative setup or hold, destroys the wires of the
-   touched nets and of the nets named in ``CPR_ECO_UNROUTE`` (those on which
+   first renames each net that shares its name with an instance
+   (``flow/eco_names.tcl``), since the parasitics reader cannot find such a
+   net and would time it with no wire; the clock leaf split names its buffer
+   and net alike. It then extracts the routed block, buffers nets within 5 %
+   of the slew or capacitance limit, repairs setup to 3 ps and hold to 2 ps
+   of slack (``CPR_ECO_SETUP_MARGIN``, ``CPR_ECO_HOLD_MARGIN``), destroys the
+   wires of every net on a cell that was added, resized, moved or had its
+   pins swapped, and of the nets named in ``CPR_ECO_UNROUTE`` (those on which
    the router found a pin without access), routes again and writes fill,
    extraction and GDS to ``build/flow/results/asap7/cpr/eco``. This is the
    closed block, ``cpr``. When anything changed, the router works over the
-   whole die again (2 h 23 min for five new cells in run r26's record).
+   whole die again (2 h 23 min for five new cells in run r26's record), which
+   is why the repair keeps a margin.
 3. Our reset check, once, on the RTL (``scripts/reset_xcheck.py``), then the
    whole ``signoff run signoff/cpr.toml`` on the closed block and our own
    checks on it (``make signoff-own``).

@@ -98,21 +98,6 @@ not change.
   now come at 352.4 ps at most with the driver, against 377.0 ps before the
   trim on the same placement.
 
-Not kept: an ECO router window
-------------------------------
-
-The ECO stage reroutes the whole die (r26: 2 h 23 min for five new cells). A
-trial of ``flow/eco.tcl`` kept global-route guides only on the touched nets and
-on the nets of cells within 10 um of a changed cell or of a pin on a touched
-net (17,415 of 123,580 nets), so that the router would keep every other wire
-as it is. On r26's base database it added the same five cells; track
-assignment then took 89,391 vertical wires against 542,427, but the first
-pass found 776 markers at 30 % and 1,195 at 60 %, against 781 and 1,205 in
-r26's whole-die ECO, at about the same pace. The markers therefore come with
-the reloaded routing itself, not with the guides of untouched nets, and a
-window leaves them on nets the router may not touch. The trial was stopped at
-60 % of its first pass and is not in the tree. On the flow's small test
-design the same window mode ended clean.
 - Global routing (1 h 5 min): no overflow, 937,272 um of global-route wire
   before repair. Repair found 63 slew violations and one capacitance
   violation (87 buffers in 54 nets, 21 resized), then setup at 4,398
@@ -132,8 +117,55 @@ design the same window mode ended clean.
   would have kept wires that end at the wrong pins. The stage was stopped in
   its detailed routing at 22:14, and nothing after it ran.
 
-Open: the ECO stage must count pin swaps as changes (or repair without
-them), then route, and the sign-off, own checks, Vt recovery, views and
-release runs follow.
+The ECO stage, second start
+---------------------------
 
+Reading the stopped ECO stage's log showed a second fault: the parasitics
+reader warned ``STA-1652`` (a node not found) for each node of the eight
+split u_fwd leaf nets, the first thousand warnings all on them. The clock
+leaf split names its new buffer and its new net alike
+(``clknet_3_6_0_u_fwd.g_fifo\[8\].entry_gclk_split``), and OpenSTA's SPEF
+reader finds no net that shares its name with an instance. A probe on r27's
+routed base confirmed it: read with its extracted SPEF, the split nets showed
+0 fF of wire (``report_net``); with the eight nets renamed ``..._split_net``
+and extracted again, the reader warned nothing and they showed 0.8 to 8.1 fF.
+The ECO's repair and any later timing of the block would have taken those
+leaves with no wire.
+
+Three changes went in before the stage started again:
+
+- ``flow/eco.tcl`` records the net on each pin of every cell before repair
+  and counts a cell whose pins were swapped as changed, so its nets are
+  routed again (20d220d).
+- ``flow/eco_names.tcl`` renames each net that shares an instance's name,
+  before the ECO's extraction, and the Makefile runs it first (30ce15a).
+  Wires and cells stay as routed. ``flow/clock_leaves.tcl`` keeps its
+  names, since a change there would rebuild the tree stage and everything
+  after it.
+- The ECO repairs to 3 ps of setup and 2 ps of hold (30ce15a). Any change
+  reroutes the whole die, and the first start's pin swaps had met setup by
+  0.3 ps, so there was nothing to absorb the reroute's own changes.
+
+The second start (22:55, at 30ce15a) renamed the eight nets, extracted the
+block (2 min, no ``STA-1652``) and read the same setup miss, -7.66 ps on
+four endpoints, and hold at -0.72 ps. With the margins, setup repair worked
+on six endpoints: twelve cells swapped to SLVT and three instances' pins
+swapped; hold repair added one buffer. The stage then marked 45 nets of 1
+added and 16 changed cells for rerouting and started the router at 23:00.
+
+Not kept: an ECO router window
+------------------------------
+
+The ECO stage reroutes the whole die (r26: 2 h 23 min for five new cells). A
+trial of ``flow/eco.tcl`` kept global-route guides only on the touched nets and
+on the nets of cells within 10 um of a changed cell or of a pin on a touched
+net (17,415 of 123,580 nets), so that the router would keep every other wire
+as it is. On r26's base database it added the same five cells; track
+assignment then took 89,391 vertical wires against 542,427, but the first
+pass found 776 markers at 30 % and 1,195 at 60 %, against 781 and 1,205 in
+r26's whole-die ECO, at about the same pace. The markers therefore come with
+the reloaded routing itself, not with the guides of untouched nets, and a
+window leaves them on nets the router may not touch. The trial was stopped at
+60 % of its first pass and is not in the tree. On the flow's small test
+design the same window mode ended clean.
 The run continues; this record gives what it has reached.
