@@ -63,11 +63,9 @@ CPR_ECO_SETUP_MARGIN ?= 3
 CPR_ECO_HOLD_MARGIN ?= 2
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco CORNERS='slow fast' NUM_CORES=$(ROUTE_THREADS)
 CPR_ECO_SPEF ?= slow $(ECO)/5_2_route_base.spef fast $(ECO)/5_2_route_base.spef
-# Nets whose wires the ECO destroys and routes again beside the touched ones. The router stopped
-# on the ECO of run r26 with DRT-1231 (no access point) on the SE pin of
-# u_itx_row.storage[9].storage_half[1].stored[47], whose scan-enable net net21184 the ECO had not
-# touched; with that net's wires destroyed as well, it gets new guides and new access.
-CPR_ECO_UNROUTE ?= net21184
+# Nets whose wires the ECO destroys and routes again beside the touched ones and the
+# scan-enable nets (flow/eco.tcl), given by name for one build.
+CPR_ECO_UNROUTE ?=
 
 eco: route
 	$(MAKE) $(ECO)/6_final.odb

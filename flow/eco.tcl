@@ -65,9 +65,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets of every new, resized, moved or reconnected cell lose their wires
-# CPR_ECO_UNROUTE names further nets, such as those the router reports without pin access
-# (DRT-1231) on a first attempt.
+# So do the scan-enable nets of the scan flops. On a routed block the router twice stopped with
+# DRT-1231 (a pin without access point) on a scan flop's SE pin of a net that the ECO had not
+# touched (r26: u_itx_row.storage[9].storage_half[1].stored[47]; r27: u_dequant.dq_data[30]),
+# and routed that pin once the net's wires were destroyed. CPR_ECO_UNROUTE names further nets.
 set touched {}
+set scan_enable_nets 0
 set report [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
 set added 0
 set changed 0
@@ -93,6 +96,17 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL"} { continue }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr scan_enable_nets
+  }
+}
 if {[info exists ::env(CPR_ECO_UNROUTE)]} {
   foreach name $::env(CPR_ECO_UNROUTE) {
     set net [$block findNet $name]
@@ -107,7 +121,7 @@ foreach name [lsort [dict keys $touched]] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 close $report
-utl::report "ECO: $added cells added, $changed resized, moved or reconnected, [dict size $touched] nets to route again"
+utl::report "ECO: $added cells added, $changed resized, moved or reconnected, [dict size $touched] nets to route again ($scan_enable_nets scan-enable nets)"
 
 global_route -end_incremental
 
@@ -119,7 +133,35 @@ if {[dict size $touched] > 0} {
   append_env_var via_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var via_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var via_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 {*}$via_args
+  # A pin that still has no access point (DRT-1231) stops the router. Its net loses its wires
+  # and the router starts again, at most three times; the pins are read from this stage's log.
+  set log $::env(LOG_DIR)/5_2_eco.log
+  if {![file exists $log]} { utl::error FLW 933 "no log $log to read router errors from" }
+  set retried {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 {*}$via_args} message]} {
+      break
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $message]} { error $message }
+    after 5000
+    set in [open $log]
+    set text [read $in]
+    close $in
+    set new {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {$pin in $retried} { continue }
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { utl::error FLW 934 "router pin $pin: no such instance" }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      utl::report "ECO: no access point on $pin; net [$net getName] unrouted, router attempt [expr {$attempt + 1}]"
+      lappend retried $pin
+      lappend new $pin
+    }
+    if {[llength $new] == 0} { utl::error FLW 935 "router stopped with DRT-1231 and the log names no new pin" }
+  }
 }
 
 global_connect
