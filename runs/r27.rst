@@ -150,8 +150,17 @@ The second start (22:55, at 30ce15a) renamed the eight nets, extracted the
 block (2 min, no ``STA-1652``) and read the same setup miss, -7.66 ps on
 four endpoints, and hold at -0.72 ps. With the margins, setup repair worked
 on six endpoints: twelve cells swapped to SLVT and three instances' pins
-swapped; hold repair added one buffer. The stage then marked 45 nets of 1
-added and 16 changed cells for rerouting and started the router at 23:00.
+swapped; hold repair added one buffer. The stage marked 45 nets of 1 added
+and 16 changed cells for rerouting. Its router stopped 7 minutes into the
+first pass (23:26) with ``DRT-1231``: the scan-enable pin of
+``u_dequant.dq_data[30]`` had no access point, on a net the ECO had not
+touched, as in r26's ECO on another scan flop's SE pin. So the stage now
+destroys the wires of every scan flop's scan-enable net too, and on
+``DRT-1231`` it reads the pin from its log, destroys that net's wires and
+starts the router again, at most three times (0720477).
+
+The third start (23:36, at 0720477) repaired the same cells and marked 569
+nets for rerouting, 525 of them scan-enable nets.
 
 Not kept: an ECO router window
 ------------------------------
