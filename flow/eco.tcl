@@ -1,7 +1,9 @@
 # Timing and slew ECO on the routed block
-# Repair reads extracted parasitics for each corner. Only new, resized or moved cells may move.
-# Only their nets, and those of cells whose pins were swapped, lose their wires; the router
-# starts every other net from its routed wires.
+# Repair reads extracted parasitics for each corner. It first tries what keeps every wire: Vt
+# swaps, whose twins differ only in their implant layers, for setup, and for hold a slower Vt on
+# the cells of each failing path. Only what is left goes to the full repair. Only new, resized
+# or moved cells may move. Their nets, and those of cells whose pins were swapped, lose their
+# wires, and then the router works over the whole die again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
@@ -42,17 +44,102 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Vt twins: the same cell in another Vt (ASAP7 suffixes _SL, _L, _R, fastest first)
+proc cpr_eco_slower_vt {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+    return [expr {$vt eq "SL" ? "${stem}L" : "${stem}R"}]
+  }
+  return ""
+}
+proc cpr_eco_vt_twins {a b} {
+  regsub {_(SL|L|R)$} $a "" stem_a
+  regsub {_(SL|L|R)$} $b "" stem_b
+  if {$stem_a ne $stem_b} { return 0 }
+  set db [ord::get_db]
+  set ma [$db findMaster $a]
+  set mb [$db findMaster $b]
+  return [expr {$ma ne "NULL" && $mb ne "NULL" && [$ma getWidth] == [$mb getWidth] \
+                && [$ma getHeight] == [$mb getHeight]}]
+}
+proc cpr_eco_pin_slack {cell kind} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin slack_$kind]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Hold by Vt: the cells of each path that misses the hold margin go to the next slower Vt, one
+# cell at a time from the endpoint back, and a swap stays only if the endpoint's hold slack rises
+# and the worst setup slack at the cell's pins stays at the setup margin or above. Cells and pins
+# are kept across a swap, never path objects; the paths are found again each round.
+proc cpr_eco_hold_vt {hold_margin setup_margin} {
+  set swaps 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set candidates {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin] {
+      set endpoint [get_property $end endpoint]
+      set cells {}
+      set seen {}
+      foreach point [get_property $end points] {
+        if {[catch {get_cells -quiet -of_objects [get_property $point pin]} cell]} { continue }
+        if {$cell eq "" || [get_full_name $cell] in $seen} { continue }
+        lappend seen [get_full_name $cell]
+        lappend cells $cell
+      }
+      lappend candidates $endpoint [lreverse $cells]
+    }
+    if {![llength $candidates]} { break }
+    set changed 0
+    foreach {endpoint cells} $candidates {
+      foreach cell $cells {
+        set hold_before [get_property $endpoint slack_min]
+        if {$hold_before >= $hold_margin} { break }
+        set old [get_property $cell ref_name]
+        set new [cpr_eco_slower_vt $old]
+        if {$new eq "" || [llength [get_lib_cells -quiet */$new]] == 0} { continue }
+        replace_cell $cell $new
+        set hold_after [get_property $endpoint slack_min]
+        set setup_after [cpr_eco_pin_slack $cell max]
+        if {$hold_after > $hold_before && $setup_after >= $setup_margin} {
+          utl::report [format "ECO hold by Vt: %s %s -> %s, %s hold %.2f -> %.2f ps, setup at its pins %.2f ps" \
+            [get_full_name $cell] $old $new [get_full_name $endpoint] $hold_before $hold_after $setup_after]
+          incr swaps
+          incr changed
+        } else {
+          replace_cell $cell $old
+        }
+      }
+    }
+    if {!$changed} { break }
+  }
+  utl::report "ECO hold by Vt: $swaps cells swapped"
+}
+
 repair_design -slew_margin $::env(CPR_ECO_SLEW_MARGIN) -cap_margin $::env(CPR_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(CPR_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(CPR_ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(CPR_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+cpr_eco_hold_vt $::env(CPR_ECO_HOLD_MARGIN) $::env(CPR_ECO_SETUP_MARGIN)
+report_worst_slack -max
+report_worst_slack -min
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $::env(CPR_ECO_SETUP_MARGIN) -verbose
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $::env(CPR_ECO_HOLD_MARGIN) -verbose
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Legalise the changed cells around the fixed rest
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
-    continue
-  }
+  if {![info exists before($name)]} { continue }
+  set old [lindex $before($name) 0]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new && ![cpr_eco_vt_twins $old $new]} { continue }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -74,6 +161,7 @@ set scan_enable_nets 0
 set report [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
 set added 0
 set changed 0
+set vt_swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -81,6 +169,12 @@ foreach inst [$block getInsts] {
     incr added
     puts $report "added $name $master"
   } elseif {$before($name) ne [list $master [$inst getLocation] [cpr_eco_pins $inst]]} {
+    if {[lrange $before($name) 1 2] eq [list [$inst getLocation] [cpr_eco_pins $inst]] \
+        && [cpr_eco_vt_twins [lindex $before($name) 0] $master]} {
+      incr vt_swapped
+      puts $report "Vt swap $name [lindex $before($name) 0] -> $master, wires kept"
+      continue
+    }
     incr changed
     set how {}
     if {[lindex $before($name) 0] ne $master} { lappend how "[lindex $before($name) 0] -> $master" }
@@ -96,7 +190,7 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-foreach inst [$block getInsts] {
+foreach inst [expr {$added + $changed > 0 ? [$block getInsts] : {}}] {
   if {![string match SDF* [[$inst getMaster] getName]]} { continue }
   set iterm [$inst findITerm SE]
   if {$iterm eq "NULL"} { continue }
@@ -121,7 +215,7 @@ foreach name [lsort [dict keys $touched]] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 close $report
-utl::report "ECO: $added cells added, $changed resized, moved or reconnected, [dict size $touched] nets to route again ($scan_enable_nets scan-enable nets)"
+utl::report "ECO: $vt_swapped cells swapped to a Vt twin, $added cells added, $changed resized, moved or reconnected, [dict size $touched] nets to route again ($scan_enable_nets scan-enable nets)"
 
 global_route -end_incremental
 
