@@ -25,16 +25,22 @@ times on each machine are in ``runs/README.rst``.
    first renames each net that shares its name with an instance
    (``flow/eco_names.tcl``), since the parasitics reader cannot find such a
    net and would time it with no wire; the clock leaf split names its buffer
-   and net alike. It then extracts the routed block, buffers nets within 5 %
-   of the slew or capacitance limit, repairs setup to 3 ps and hold to 2 ps
-   of slack (``CPR_ECO_SETUP_MARGIN``, ``CPR_ECO_HOLD_MARGIN``), destroys the
-   wires of every net on a cell that was added, resized, moved or had its
-   pins swapped, and of the nets named in ``CPR_ECO_UNROUTE`` (those on which
-   the router found a pin without access), routes again and writes fill,
-   extraction and GDS to ``build/flow/results/asap7/cpr/eco``. This is the
-   closed block, ``cpr``. When anything changed, the router works over the
-   whole die again (2 h 23 min for five new cells in run r26's record), which
-   is why the repair keeps a margin.
+   and net alike. It then extracts the routed block and repairs in two steps.
+   The first keeps every wire: setup repair by Vt swaps alone, to 3 ps of
+   slack (``CPR_ECO_SETUP_MARGIN``), then each path that misses 2 ps of hold
+   (``CPR_ECO_HOLD_MARGIN``) has its cells moved to a slower Vt, one at a
+   time from the endpoint back, where the cell's setup slack keeps the
+   margin. Vt twins differ only in their implant layers, so these cells keep
+   their wires. Only negative slack left after that goes to the full repair,
+   with nets within 5 % of the slew or capacitance limit buffered. That
+   repair destroys the wires of every net on a cell that was added, resized,
+   moved or had its pins swapped, of the scan flops' scan-enable nets and of
+   the nets named in ``CPR_ECO_UNROUTE``, and the router then works over the
+   whole die again (2 h 23 min for five new cells in run r26's record); it
+   has stopped there on pins without access points (``DRT-1231``), and the
+   stage retries it up to three times. The stage writes fill, extraction and
+   GDS to ``build/flow/results/asap7/cpr/eco``. This is the closed block,
+   ``cpr``.
 3. Our reset check, once, on the RTL (``scripts/reset_xcheck.py``), then the
    whole ``signoff run signoff/cpr.toml`` on the closed block and our own
    checks on it (``make signoff-own``).
