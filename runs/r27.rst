@@ -160,7 +160,47 @@ destroys the wires of every scan flop's scan-enable net too, and on
 starts the router again, at most three times (0720477).
 
 The third start (23:36, at 0720477) repaired the same cells and marked 569
-nets for rerouting, 525 of them scan-enable nets.
+nets for rerouting, 525 of them scan-enable nets. Its router passed the
+point where the second had stopped, but its first pass ended with 10,299
+markers (50 min 37 s, against 1,949 in r26's ECO) and its second with 2,685,
+and in the third pass it reported ``DRT-1231`` again, now on the D pin of
+``u_recon.fifo_entry[13].stored[3]`` and the SI pin of
+``u_itx_col.storage_slot[0].storage_column[0].stored[12]``. So pins lose
+their access points as the router reworks the reloaded routing, on any kind
+of pin; the cause in the router was not traced. The retry would have started
+the router over from the unchanged database, another two hours or more with
+no bound on further stops, so the stage was stopped at 01:52.
+
+The fourth start: repair that keeps every wire
+----------------------------------------------
+
+A probe on the extracted routed base (the ECO's own load, parasitics and
+margins, eight threads) showed that the misses need no new cell:
+
+- setup repair with Vt swaps alone (``repair_timing -sequence vt_swap``) took
+  the worst setup from -7.66 to +5.27 ps with five cells swapped to SLVT;
+- the only hold miss, -0.72 ps at FF from ``scan_in[4]`` through its hold
+  and port buffers to the SI pin of ``u_ingress.g_desc[2].entry[21]``, read
+  +2.17 ps with that flop in RVT (its hold time falls from 4.32 to 1.36 ps),
+  and the setup slack of its own paths stayed above 250 ps.
+
+Vt twins differ only in their implant layers, so such swaps keep every wire,
+as the Vt recovery already relies on. ``flow/eco.tcl`` (c2affae) now repairs
+setup by Vt swaps first, then moves the cells of each path that misses the
+hold margin to a slower Vt, one at a time from the endpoint back, where the
+cell's setup slack keeps the margin; only negative slack left after that
+goes to the full repair and the router. A cell swapped to a Vt twin keeps its
+wires and is locked during legalisation.
+
+The fourth start (02:04, at c2affae) swapped five cells to SLVT
+(``_119248_``, ``place17945``, ``_180811_``, ``_180847_``, ``_189634_``) and
+the flop to RVT, marked no net for rerouting and ran no router. One reading
+between the steps is not understood: right after the hold swaps,
+``report_worst_slack -max`` gave -811.04 ps, which sent the stage to the full
+setup repair; that repair found no setup violation (``RSZ-0098``) and changed
+nothing, and the stage's last reading was setup +5.27 ps, hold +2.17 ps, no
+TNS. The whole ECO stage, with fill, final report and GDS, took 17 minutes
+(02:04 to 02:21).
 
 Not kept: an ECO router window
 ------------------------------
