@@ -71,15 +71,18 @@ eco: route
 	$(MAKE) $(ECO)/6_final.odb
 
 $(ECO)/6_final.odb: $(RESULTS)/5_2_route.odb $(CURDIR)/flow/eco_names.tcl $(CURDIR)/flow/eco_extract.tcl \
-    $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/cpr_func.sdc
+    $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/eco_vt_apply.tcl $(CURDIR)/flow/cpr_func.sdc
 	mkdir -p $(ECO)
 	cp $(RESULTS)/5_2_route.odb $(ECO)/5_2_route_base.odb
 	cp $(RESULTS)/5_1_grt.sdc $(ECO)/5_1_grt.sdc
-	rm -f $(ECO)/5_2_route.odb $(ECO)/5_3_* $(ECO)/5_route.* $(ECO)/6_*
+	rm -f $(ECO)/5_2_route.odb $(ECO)/5_2_eco_vt.txt $(ECO)/5_3_* $(ECO)/5_route.* $(ECO)/6_*
 	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl RUN_LOG_NAME_STEM=5_2_eco_names run
 	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract run
 	$(ORFS_ECO) CPR_ECO_SPEF='$(CPR_ECO_SPEF)' CPR_ECO_UNROUTE='$(CPR_ECO_UNROUTE)' CPR_ECO_SETUP_MARGIN=$(CPR_ECO_SETUP_MARGIN) CPR_ECO_HOLD_MARGIN=$(CPR_ECO_HOLD_MARGIN) CPR_ECO_SLEW_MARGIN=5 \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
+	if [ -f $(ECO)/5_2_eco_vt.txt ]; then \
+	  $(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_vt_apply run; fi
+	test -f $(ECO)/5_2_route.odb
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # One flow step alone, from the saved database of the step before it (make step-5_1_grt)

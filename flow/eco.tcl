@@ -162,6 +162,7 @@ set report [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
 set added 0
 set changed 0
 set vt_swapped 0
+set vt_swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -172,6 +173,7 @@ foreach inst [$block getInsts] {
     if {[lrange $before($name) 1 2] eq [list [$inst getLocation] [cpr_eco_pins $inst]] \
         && [cpr_eco_vt_twins [lindex $before($name) 0] $master]} {
       incr vt_swapped
+      lappend vt_swaps [list $name $master]
       puts $report "Vt swap $name [lindex $before($name) 0] -> $master, wires kept"
       continue
     }
@@ -216,6 +218,17 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $report
 utl::report "ECO: $vt_swapped cells swapped to a Vt twin, $added cells added, $changed resized, moved or reconnected, [dict size $touched] nets to route again ($scan_enable_nets scan-enable nets)"
+
+# Vt swaps alone: written as a list for flow/eco_vt_apply.tcl, which swaps them on the routed
+# base in a session without the global router. Here, the router's incremental mode drops the wires
+# of every net on a changed cell (r27: 22 nets open at sign-off after six Vt swaps).
+if {[dict size $touched] == 0} {
+  set out [open $::env(RESULTS_DIR)/5_2_eco_vt.txt w]
+  foreach swap $vt_swaps { puts $out $swap }
+  close $out
+  utl::report "ECO: no net to route again; [llength $vt_swaps] Vt swaps written for the routed base"
+  exit
+}
 
 global_route -end_incremental
 
