@@ -202,6 +202,26 @@ nothing, and the stage's last reading was setup +5.27 ps, hold +2.17 ps, no
 TNS. The whole ECO stage, with fill, final report and GDS, took 17 minutes
 (02:04 to 02:21).
 
+Its sign-off was stopped at 02:40, after 18 minutes, on three failed
+checks: LVS found 22 of 123,393 nets open, the parasitics check found the
+same 22 nets with no or partial parasitics at every corner, and hold missed
+by 7.4 ps at FF and 0.7 ps at TT at the swapped flop's SI pin. The 22 nets
+are exactly the nets of the six swapped cells (five pins on the flop, 17 on
+the five gates). In the ECO's session, ending the global router's
+incremental mode drops the wires of every net on a changed cell; the earlier
+ECOs destroyed those wires themselves and routed them again, so it had not
+shown. The hold miss follows from the missing wires.
+
+So when nothing needs the router, ``flow/eco.tcl`` now writes its Vt swaps
+as a list, and ``flow/eco_vt_apply.tcl`` swaps the masters on the routed base
+by odb alone, as the Vt recovery does, and stops (``FLW-0937``) if a net on a
+swapped cell has no wire (8a36c4d). Run on the stopped attempt's ECO
+database with one of its swaps, that check stopped on ``net18144`` of
+``_180811_``.
+
+The fifth start (02:40, at 8a36c4d) runs the ECO stage again with that
+split.
+
 Not kept: an ECO router window
 ------------------------------
 
