@@ -19,8 +19,12 @@ the clock trunk. Where a section gives figures of run r13 or r18 (release
 1.0), they were not read again on r25 unless r25 is named. Release 1.1 misses
 two targets, listed at the end: the size, and the sustained rate on streams
 that change transform size between blocks. The RTL on main mends the rate
-(the specification, section Transform buffers) and has been routed (run r26)
-but not signed off, and the interface specification describes that RTL.
+(the specification, section Transform buffers), and the interface
+specification describes that RTL. Its build r27 keeps release 1.1's die
+outline; its closed block passed sign-off, but it misses the
+project's clock insertion limit (354.8 ps from the pin at SS, at an SRAM's
+clock pin, against 350) and has not been released, so this note still
+describes release 1.1.
 
 Outline and pins
 ----------------

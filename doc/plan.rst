@@ -244,7 +244,8 @@ Size and outline
 ----------------
 
 The requirements estimated about 50,000 placed cells. The RTL synthesizes
-flat to 118,784 cells (run r26). Release 1.1's RTL, with four-slot transform
+flat to 118,784 cells (runs r26 and r27), and the closed block of run r27
+holds 124,049 cells other than taps and fill. Release 1.1's RTL, with four-slot transform
 buffers, gave 115,865 (run r11), and its routed block holds 120,999 cells
 other than taps, fill and decaps (run r25). The sign-off command's own size
 check, at most 150,000 cells with buffers and ties aside, passed at 108,390 on
@@ -555,7 +556,8 @@ everything under those bumps, so it gets more than the 3.0 mV that release
 1.0 left it. The block's part is below release 1.0's own drop (11.0 mV on
 VDD). With the M5 pairs release 1.1 reads 8.62 mV (1.23 %) on VDD and 7.43 mV
 (1.06 %) on VSS (run r25), which leaves the block about 1.2 mV of its share for
-changes of activity or placement.
+changes of activity or placement. Main's RTL reads 8.25 mV (1.18 %) on VDD and
+7.38 mV (1.05 %) on VSS in the closed block of run r27.
 
 The clock enters at the south-west corner and must reach the far east and
 north with at most 350 ps of insertion and 80 ps of skew. A BUFx24 at the pin
@@ -607,7 +609,11 @@ register. The tree of r14 (a buffer of its own for each SRAM clock pin, clock
 nets on M5 to M7 with a wide trunk) gained about 6 ps at global routing but
 was not routed in detail, so the flow keeps the tree that r13 signed off.
 With the trunk rule, release 1.1 (run r25) has its sinks between 304.7 and
-346.0 ps from the pin (352.1 ps with the driver), a skew of 41.3 ps.
+346.0 ps from the pin (352.1 ps with the driver), a skew of 41.3 ps. Main's
+RTL, with the clock trim and leaf split, has its sinks between 299.1 and
+354.8 ps from the pin (360.9 ps with the driver), a skew of 55.7 ps, in the
+closed block of run r27; the latest sink is the clock pin of the SRAM
+``u_pbuf.g_macro[1]``, and the limit is missed by 4.8 ps.
 
 Timing
 ------

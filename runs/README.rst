@@ -132,6 +132,8 @@ r27   6680d41    global route,    +3.8      0         15.0    0                 
       013a887    repaired
 r27   6680d41    detailed route,                                          0
       013a887    seven passes
+r27   6680d41    routed, ECO,     +5.3      0         6.2                 0     18,326     124,049
+      8a36c4d    signoff run
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
@@ -188,13 +190,13 @@ routing, detailed routing, the ECO stage and sign-off of ``cpr`` on it in a
 build folder of its own; it is not a clean build.
 
 The layout picture ``placed.png`` is made by ``scripts/picture.tcl`` and
-``scripts/picture.py`` from r26's routed block before its ECO stage
-(``5_route.odb``). It colours the cells by unit,
+``scripts/picture.py`` from r27's closed block after its ECO stage
+(``6_final.odb``). It colours the cells by unit,
 with a legend. Flat synthesis keeps the unit names on flip-flops and clock
 gates only, so each other gate takes the unit that first reaches it over
 signal nets of at most 64 sinks. The clock tree's buffers and gates are drawn
-black, and an arrow marks the ``clk`` port. Of 124,252 drawn cells other than
-the SRAMs, 13 repair buffers between two nets of over 64 sinks stay grey. ``routed.png``, drawn by
+black, and an arrow marks the ``clk`` port. Of 124,049 drawn cells other than
+the SRAMs, 7 that no unit reaches that way stay grey. ``routed.png``, drawn by
 ``scripts/gds_picture.py`` with the kit's layer colours, is r22's recovered
 block with layers M2 to M7. ``r23-drop-r22.png`` and ``r23-drop-new.png`` are
 M1 drop maps drawn by ``scripts/ir_breakdown.py`` (``r23.rst``).
