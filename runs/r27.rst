@@ -219,8 +219,62 @@ swapped cell has no wire (8a36c4d). Run on the stopped attempt's ECO
 database with one of its swaps, that check stopped on ``net18144`` of
 ``_180811_``.
 
-The fifth start (02:40, at 8a36c4d) runs the ECO stage again with that
-split.
+The fifth start (02:40, at 8a36c4d) ran the ECO stage again with that
+split: the same six swaps, no net to route again, and ``flow/eco_vt_apply.tcl``
+applied them to the routed base with every wire kept.
+
+Sign-off of cpr
+---------------
+
+The reset check passed on the RTL, and ``signoff run signoff/cpr.toml
+--record`` on the ECO stage's closed block ended::
+
+    PASS  slack        36 of 36 items passed, 692 s
+    PASS  clocks       10 of 10 items passed, 1628 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cpr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It took 1,652 s on 14 threads with an 11.3 GB peak (``build/signoff/cpr.time``).
+From its ``report.json``:
+
+=============================== ==================== ====================
+``cpr``                         r26                  r27
+=============================== ==================== ====================
+setup at SS                     +8.1 ps              +5.3 ps
+hold (worst)                    +4.8 ps              +6.2 ps at FF
+IR drop VDD, VSS                1.31 %, 1.00 %       1.18 %, 1.05 %
+power (TT, workload)            92.6 mW              92.4 mW (SRAMs 44.1)
+TT leakage (sign-off)           1.462 mW             1.463 mW
+clock slew at TT                61.7 ps, 4 pins over 57.0 ps, none over 60
+wire, vias                      726,070 um,          724,209 um,
+                                1,273,571            1,275,222
+die area                        43,878 um2           42,891 um2
+placed cells                    not read             124,049
+=============================== ==================== ====================
+
+Routing, DRC, LVS, equivalence, crossings and gate-level simulation of every
+bench run on the synthesized and the final netlist passed, the mixed-size
+``workload``, ``b2b8`` and ``alternating`` among them (``gatesim``, 24 of 24).
+
+Our own checks on ``cpr``:
+
+- scan: eight chains of 2,409 or 2,410 flops, each shifted in Icarus on the
+  final netlist with no mismatch and no unknown (64 or 65 checked cycles a
+  chain);
+- vt: SLVT on 10.1 % of the cells (12.0 % of their area), RVT on 68.5 %;
+- utilization: 57.5 % of the core with the SRAMs, within 52 to 62 %;
+- clock: **failed**. Insertion from the pin at SS reads 299.1 to 354.8 ps
+  (mean 326.7), against at most 350; with the chip's driver (6.1 ps) 305.2
+  to 360.9 ps. Skew 55.7 ps. The earliest sink is
+  ``u_fwd.fifo_head[50]``, the latest the clock pin of the SRAM
+  ``u_pbuf.g_macro[1]``.
+
+So the trim and the leaf split took the u_fwd registers, r26's latest, from
+the top of the range to its bottom, and the limit is now missed by 4.8 ps at
+an SRAM, which the trim does not touch. The tree stage's estimate had read
+368.7 ps at ``u_itx_row.storage[6]``; which sinks the routed tree puts
+latest, group by group, was not read in this session.
 
 Not kept: an ECO router window
 ------------------------------
@@ -237,4 +291,4 @@ the reloaded routing itself, not with the guides of untouched nets, and a
 window leaves them on nets the router may not touch. The trial was stopped at
 60 % of its first pass and is not in the tree. On the flow's small test
 design the same window mode ended clean.
-The run continues; this record gives what it has reached.
+The run continues with the Vt recovery; this record gives what it has reached.
