@@ -239,4 +239,6 @@ lower priority beside the detailed routing of r24, and 18 minutes (07:36 to
 07:54) on 9e274e1 at a lower priority beside the ECO stage's detailed routing
 of r26, where the machine's available memory fell to 2,896 MB, 21 minutes
 (15:39 to 16:00) on 852f33b beside the placement and tree stage of r27, and
-22 minutes (17:42 to 18:04) on b1d8d59 beside r27's global routing.
+22 minutes (17:42 to 18:04) on b1d8d59 beside r27's global routing, and
+18 minutes (1,050 s) on 8a36c4d beside r27's ECO stage and the start of its
+sign-off.

@@ -272,9 +272,15 @@ Our own checks on ``cpr``:
 
 So the trim and the leaf split took the u_fwd registers, r26's latest, from
 the top of the range to its bottom, and the limit is now missed by 4.8 ps at
-an SRAM, which the trim does not touch. The tree stage's estimate had read
-368.7 ps at ``u_itx_row.storage[6]``; which sinks the routed tree puts
-latest, group by group, was not read in this session.
+an SRAM, which the trim does not touch. Grouped by clock gate on the closed
+block (its SPEF, SS, arrivals with the chip's 6.1 ps driver, by the probe used
+for r26 above), the ungated registers and SRAMs reach 360.9 ps and the
+registers under the ``u_itx_row.storage`` half gates 357.9 to 359.9 ps
+(means 352 to 355 ps), so they too lie 2 to 4 ps over the limit from the pin.
+Those branches carry no builder padding, so the trim had nothing to remove
+there; the tree stage's estimate had put them latest too (368.7 ps at
+``u_itx_row.storage[6]``). Meeting the limit needs the tree's depth, not its
+padding, to fall, which means a new tree stage and routing.
 
 Not kept: an ECO router window
 ------------------------------
