@@ -94,8 +94,10 @@ Open:
 - Clock insertion: our clock check of `cpr` reads 299.1 to 354.8 ps from the
   `clk` pin at SS against at most 350 (360.9 ps with the chip's driver), with
   55.7 ps of skew. The latest sink is the clock pin of the SRAM
-  `u_pbuf.g_macro[1]`; r26 missed by 10.1 ps, with its latest at the u_fwd
-  registers, which the clock trim and leaf split of r27 brought earlier.
+  `u_pbuf.g_macro[1]`, and the registers under the `u_itx_row.storage` half
+  gates reach 351.8 to 353.8 ps, on branches with no padding to remove. r26
+  missed by 10.1 ps, with its latest at the u_fwd registers, which the clock
+  trim and leaf split of r27 brought earlier.
   Release 1.1 met the limit by 4.0 ps. Mending it needs a new tree stage and
   routing (about five hours of build in r27).
 - Release 1.2 is not released: `runs/signoff.csv` holds r27's recorded
