@@ -47,9 +47,9 @@ block, `cpr`, unless the recovered one, `cpr_vt`, is named.
 | static IR drop | 2 % per rail, the block's share 1.4 % | VDD 1.18 %, VSS 1.05 % | r27, sign-off, 8a36c4d |
 | power on the workload | recorded | 92.4 mW (SRAMs 44.1) | r27, sign-off, 8a36c4d |
 | routing, DRC, LVS | clean | no router marker; DRC clean apart from markers in rules that stock blocks also break; LVS traced metal to cell pins | r27, sign-off, 8a36c4d |
-| SLVT share, RVT share | at most 25 %, at least 30 % | `cpr` 10.1 %, 68.5 % of cells (12.0 %, 46.8 % of area); `cpr_vt` not yet measured | r27, `own_metric.py vt`, 8a36c4d |
-| TT leakage | recorded, lower after recovery | `cpr` 1.463 mW by sign-off, 1.369 mW by our vt check; `cpr_vt` not yet measured | r27 |
-| `cpr_vt` sign-off | SIGNOFF PASS with the mix met | not yet run on main's RTL (release 1.1: PASS, r25) | r27, sign-off, 8a36c4d |
+| SLVT share, RVT share | at most 25 %, at least 30 % | `cpr` 10.1 %, 68.5 % of cells (12.0 %, 46.8 % of area); `cpr_vt` not measured by our vt check in this session | r27, `own_metric.py vt`, 8a36c4d |
+| TT leakage | recorded, lower after recovery | `cpr` 1.463 mW, `cpr_vt` 1.412 mW (sign-off) | r27 |
+| `cpr_vt` sign-off | SIGNOFF PASS with the mix met | PASS: setup +5.4 ps, hold +10.2 ps, clock slew 56.4 ps, IR 1.17 % and 1.04 %, 91.7 mW | r27, sign-off, 8a36c4d |
 | placed cells | about 50,000 | 124,049 other than taps and fill (`signoff/pending`) | r27, sign-off, 8a36c4d |
 | outline | die area at most 42,900 um2; fixed footprint 269.244 x 159.300 um, 1.7:1 | die 269.244 x 159.300 um (42,891 um2), core 267.084 x 157.140 um, 57.5 % with the SRAMs | r27, sign-off, 8a36c4d |
 
@@ -86,8 +86,11 @@ SIGNOFF PASS, with the figures above and these from its run:
 
 Our utilization check held `cpr` at 57.5 % within the floorplan's 52 to
 62 %, and our vt check read SLVT on 10.1 % and RVT on 68.5 % of the cells.
-The Vt recovery, `cpr_vt`'s sign-off and own checks, and the views follow in
-the same build.
+The Vt recovery moved 20,459 cells to a slower Vt with setup at +5.36 ps, and
+`cpr_vt` ended SIGNOFF PASS with 28 checks passed (1,975 s, peak 13.3 GB).
+Both levels recorded their figures in `runs/signoff.csv`. Our own checks of
+`cpr_vt` and the views were still running in that build when this was
+written, so they are not reported here.
 
 Open:
 
