@@ -297,4 +297,19 @@ the reloaded routing itself, not with the guides of untouched nets, and a
 window leaves them on nets the router may not touch. The trial was stopped at
 60 % of its first pass and is not in the tree. On the flow's small test
 design the same window mode ended clean.
-The run continues with the Vt recovery; this record gives what it has reached.
+Vt recovery and sign-off of cpr_vt
+----------------------------------
+
+The Vt recovery moved 19,966, then 491, then 2 cells to a slower Vt with no
+swap undone, and ended at setup +5.36 ps at SS and hold +2.31 ps at FF by its
+own reading, with no slew or capacitance violation (estimated TT leakage saved
+0.051 mW). ``signoff run signoff/cpr_vt.toml --record`` ended
+``SIGNOFF PASS cpr_vt: 28 passed`` in 1,975 s (peak 13.3 GB): setup +5.4 ps
+at SS, hold +10.2 ps, clock slew 56.4 ps at TT, IR drop 1.17 % on VDD and
+1.04 % on VSS, 91.7 mW on the workload, 1.412 mW of TT leakage (``cpr``:
+1.463 mW). Both levels wrote their figures to the build's
+``runs/signoff.csv``, which is committed (a56c201).
+
+Not run in this session: our own checks of ``cpr_vt`` and the views, which
+were still running in the build when the session's work landed, and the
+release runs. The insertion miss of our clock check on ``cpr`` stands.
