@@ -310,6 +310,12 @@ at SS, hold +10.2 ps, clock slew 56.4 ps at TT, IR drop 1.17 % on VDD and
 1.463 mW). Both levels wrote their figures to the build's
 ``runs/signoff.csv``, which is committed (a56c201).
 
-Not run in this session: our own checks of ``cpr_vt`` and the views, which
-were still running in the build when the session's work landed, and the
-release runs. The insertion miss of our clock check on ``cpr`` stands.
+Our own checks of ``cpr_vt``: scan passed (eight chains, no mismatch), vt
+passed (SLVT 9.6 % and RVT 84.5 % of the cells, 11.7 % and 82.1 % of their
+area), utilization passed (57.5 %), and the clock check failed with the same
+figures as on ``cpr`` (299.1 to 354.8 ps from the pin, skew 55.7 ps), since
+the recovery leaves the clock cells alone.
+
+Not read in this session: the views, which were still running in the build
+when the session's work landed, and the release runs. The insertion miss
+stands on both levels.

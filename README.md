@@ -47,7 +47,7 @@ block, `cpr`, unless the recovered one, `cpr_vt`, is named.
 | static IR drop | 2 % per rail, the block's share 1.4 % | VDD 1.18 %, VSS 1.05 % | r27, sign-off, 8a36c4d |
 | power on the workload | recorded | 92.4 mW (SRAMs 44.1) | r27, sign-off, 8a36c4d |
 | routing, DRC, LVS | clean | no router marker; DRC clean apart from markers in rules that stock blocks also break; LVS traced metal to cell pins | r27, sign-off, 8a36c4d |
-| SLVT share, RVT share | at most 25 %, at least 30 % | `cpr` 10.1 %, 68.5 % of cells (12.0 %, 46.8 % of area); `cpr_vt` not measured by our vt check in this session | r27, `own_metric.py vt`, 8a36c4d |
+| SLVT share, RVT share | at most 25 %, at least 30 % | `cpr` 10.1 %, 68.5 %; `cpr_vt` 9.6 %, 84.5 % of cells | r27, `own_metric.py vt`, 8a36c4d |
 | TT leakage | recorded, lower after recovery | `cpr` 1.463 mW, `cpr_vt` 1.412 mW (sign-off) | r27 |
 | `cpr_vt` sign-off | SIGNOFF PASS with the mix met | PASS: setup +5.4 ps, hold +10.2 ps, clock slew 56.4 ps, IR 1.17 % and 1.04 %, 91.7 mW | r27, sign-off, 8a36c4d |
 | placed cells | about 50,000 | 124,049 other than taps and fill (`signoff/pending`) | r27, sign-off, 8a36c4d |
@@ -89,7 +89,9 @@ Our utilization check held `cpr` at 57.5 % within the floorplan's 52 to
 The Vt recovery moved 20,459 cells to a slower Vt with setup at +5.36 ps, and
 `cpr_vt` ended SIGNOFF PASS with 28 checks passed (1,975 s, peak 13.3 GB).
 Both levels recorded their figures in `runs/signoff.csv`. Our own checks of
-`cpr_vt` and the views were still running in that build when this was
+`cpr_vt`: scan, vt (SLVT 9.6 %, RVT 84.5 % of cells) and utilization (57.5 %)
+passed, and the clock check failed with the same figures as on `cpr`. The
+views (`make check-views`) were still running in that build when this was
 written, so they are not reported here.
 
 Open:
