@@ -316,6 +316,11 @@ area), utilization passed (57.5 %), and the clock check failed with the same
 figures as on ``cpr`` (299.1 to 354.8 ps from the pin, skew 55.7 ps), since
 the recovery leaves the clock cells alone.
 
-Not read in this session: the views, which were still running in the build
-when the session's work landed, and the release runs. The insertion miss
-stands on both levels.
+``make check-views``, run again in the same build once the first start had
+been stopped, passed: its self-test passed, and 426 port bits in 34 names (254
+inputs, 172 outputs, supplies VDD and VSS) agree between the abstract, the
+netlist and the SS and FF Liberty models. The first clock-to-``lvl_ready``
+entry of the two models, read by hand, is 557.6 ps at SS and 375.0 ps at FF,
+so the fast model does not carry the slow delays.
+
+Not run: the release runs. The insertion miss stands on both levels.

@@ -90,9 +90,12 @@ The Vt recovery moved 20,459 cells to a slower Vt with setup at +5.36 ps, and
 `cpr_vt` ended SIGNOFF PASS with 28 checks passed (1,975 s, peak 13.3 GB).
 Both levels recorded their figures in `runs/signoff.csv`. Our own checks of
 `cpr_vt`: scan, vt (SLVT 9.6 %, RVT 84.5 % of cells) and utilization (57.5 %)
-passed, and the clock check failed with the same figures as on `cpr`. The
-views (`make check-views`) were still running in that build when this was
-written, so they are not reported here.
+passed, and the clock check failed with the same figures as on `cpr`.
+`make check-views` passed on the views built from `cpr_vt` in the same build:
+426 port bits in 34 names agree between the abstract, the netlist and both
+Liberty models. Each model is written in a session with its corner alone; the
+first clock-to-`lvl_ready` entry reads 558 ps in the SS model and 375 ps in
+the FF one.
 
 Open:
 
