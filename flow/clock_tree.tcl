@@ -42,13 +42,20 @@ $buffer setLocation [expr {max([$pin_box xMin], [$core xMin] + $dbu)}] [expr {ma
 $buffer setPlacementStatus PLACED
 
 # SRAM clock pins onto the register tree
-# Each pin joins the leaf net of the nearest register that no clock gate drives, one SRAM to a
-# leaf, so the SRAM is clocked with the registers around it.
+# Each SRAM gets a clock buffer of its own at its clock pin, fed from the tree two levels above
+# the leaf buffer of the nearest register that no clock gate drives (one SRAM to a leaf). An
+# SRAM's clock pin takes 25 fF, as much as a dozen registers with their wire: hung on a register
+# leaf itself (run r27), it made that leaf the slowest of the tree and the SRAM u_pbuf.g_macro[1]
+# the latest sink of the block. On r27's tree, the estimates put the eight SRAM pins at 351.0 to
+# 365.5 ps with a buffer fed from the net above the leaf, still among the latest sinks, and at
+# 332.0 to 335.1 ps fed from one level higher, about 30 ps ahead of their registers. That costs
+# setup only on the paths into the SRAMs, and gives their inputs hold margin.
 set registers {}
 foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { lappend registers $inst }
 }
 set used {}
+set sram_buffer [[ord::get_db] findMaster $::env(CPR_CLOCK_SRAM_BUFFER)]
 foreach sram_clock $::cpr_sram_clocks {
   set box [$sram_clock getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -67,6 +74,32 @@ foreach sram_clock $::cpr_sram_clocks {
     }
   }
   lappend used [$best_net getName]
-  $sram_clock connect $best_net
-  puts "[[$sram_clock getInst] getName] clk on [$best_net getName], [expr {$best_distance / 1000.0}] um from its register"
+  set leaf_driver ""
+  foreach pin [$best_net getITerms] {
+    if {[$pin isOutputSignal]} { set leaf_driver [$pin getInst] }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    utl::error FLW 962 "[$best_net getName] has no leaf buffer for [[$sram_clock getInst] getName]"
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set parent_driver ""
+  foreach pin [$parent getITerms] {
+    if {[$pin isOutputSignal]} { set parent_driver [$pin getInst] }
+  }
+  if {$parent_driver eq "" || ![string match BUF* [[$parent_driver getMaster] getName]]} {
+    utl::error FLW 963 "[$parent getName] has no buffer above it for [[$sram_clock getInst] getName]"
+  }
+  set parent [[$parent_driver findITerm A] getNet]
+  set name "clkbuf_sram_[llength $used]"
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set net [odb::dbNet_create $block "clknet_sram_[llength $used]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $sram_clock connect $net
+  # At the pin, on the macro's left edge; legalisation moves it out of the macro's halo
+  $buffer setLocation [expr {[$box xMin] - [$sram_buffer getWidth]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "[[$sram_clock getInst] getName] clk on $name, fed from [$parent getName] two levels above\
+ the leaf [$best_net getName], [expr {$best_distance / 1000.0}] um from its register"
 }

@@ -85,12 +85,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CPR_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CPR_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-# flow/clock_trim.tcl then removes the builder's delay buffers and its register root buffer,
-# latest registers first, wherever the latest clock arrival does not rise and the skew on the
-# flow's estimates stays within this bound in ps (or within the skew before, if larger).
+# After the leaf split below, flow/clock_trim.tcl removes the builder's delay buffers and its
+# register root buffer, latest registers first, wherever the latest clock arrival does not rise
+# and the skew on the flow's estimates stays within this bound in ps (or within the skew
+# before, if larger).
 export CPR_CLOCK_TRIM_SKEW = 65
 export CPR_CLOCK_TRIM_DRIVER = BUFx24_ASAP7_75t_SL
-# flow/clock_leaves.tcl then splits each leaf net whose estimated clock slew at SS exceeds this
+# Then each clock gate whose registers lie within CPR_CLOCK_TRIM_GATED ps of the latest arrival
+# has its tree rebuilt as one level of CPR_CLOCK_GATED_BUFFER leaves with at most
+# CPR_CLOCK_GATED_LEAF sinks each, wherever that brings its registers earlier.
+export CPR_CLOCK_TRIM_GATED = 10
+export CPR_CLOCK_GATED_LEAF = 16
+export CPR_CLOCK_GATED_BUFFER = BUFx12_ASAP7_75t_SL
+# flow/clock_tree.tcl gives each SRAM clock pin (25 fF) a buffer of this kind.
+export CPR_CLOCK_SRAM_BUFFER = BUFx24_ASAP7_75t_SL
+# flow/clock_leaves.tcl splits each leaf net whose estimated clock slew at SS exceeds this
 # many ps: run r26's u_fwd gate leaves read 45 to 50 ps here and 59.5 to 61.7 ps at TT after
 # routing, against the 60 ps limit.
 export CPR_CLOCK_LEAF_SLEW = 42
