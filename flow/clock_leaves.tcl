@@ -1,4 +1,4 @@
-# Clock leaf split, after the trim and before repair
+# Clock leaf split, after the tree is built and before the trim and repair
 # A leaf buffer of a clock gate's tree can be left driving registers spread over 20 um or more.
 # After routing, the clock slew at TT on run r26's u_fwd gate leaves reached 61.7 ps against the
 # 60 ps limit, while the flow's estimates (clock wires on M5) read 50.7 ps at TT and 53.8 ps at
