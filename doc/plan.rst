@@ -564,7 +564,7 @@ north with at most 350 ps of insertion and 80 ps of skew. A BUFx24 at the pin
 drives the wire to the tree, and the tree builder buffers that wire on its way
 to the root at the middle of the sinks. Below the root there are two trees.
 The register tree has about seven binary levels of BUFx12 and BUFx24, with
-clusters of about 30 registers on each leaf. The 231 clock gates sit on a tree
+clusters of about 30 registers on each leaf. The 263 clock gates sit on a tree
 of their own, clustered eight to a leaf within 20 um so that its leaf wires
 stay short, and each gate has a small tree below it. The builder balances the
 two on its own delay model, with a root buffer of their own ahead of the
@@ -572,13 +572,26 @@ ungated registers and delay buffers over the gates' tree. After routing, the
 registers below that padding came latest (run r26), so the flow removes it
 wherever the estimated latest arrival does not rise and the skew stays within
 65 ps, enlarging the driver that takes a removed buffer's loads when the
-removal slows it (``flow/clock_trim.tcl``), and splits leaf nets whose
-estimated slew is high, which were the u_fwd gates' long leaves
-(``flow/clock_leaves.tcl``). Clock buffers and gates are SLVT, about 3 %
-of the cells. The SRAM clock pins are taken off the clock net before the tree
-is built, because the builder would clock them well ahead of the registers,
-and each is then put on the leaf net of the nearest register that no gate
-drives. The clock wires are estimated on M5 and routed on M4 to M7, with the
+removal slows it (``flow/clock_trim.tcl``), and before that splits leaf
+nets whose estimated slew is high, which were the u_fwd gates' long leaves
+(``flow/clock_leaves.tcl``). Below each gate the builder builds a binary tree:
+13 buffers in three levels for the 64 registers of a ``u_itx_row.storage``
+half gate, and those registers were the latest of run r27 after the SRAMs.
+Where a gate's registers lie within 10 ps of the latest estimated arrival, the
+flow rebuilds its tree as one level, the gate driving a BUFx12 for each group
+of at most 16 registers, or failing that removes the tree's root buffer, and
+keeps either only where the gate's registers come earlier
+(``flow/clock_trim.tcl``). Clock buffers and gates are SLVT, about 3 % of the
+cells. The SRAM clock pins are taken off the clock net before the tree is
+built, because the builder would clock them well ahead of the registers. Each
+then gets a BUFx24 of its own at its pin, fed from the register tree two
+levels above the leaf of the nearest register that no gate drives
+(``flow/clock_tree.tcl``). An SRAM clock pin takes 25 fF: hung on a register
+leaf, as in run r27, it made that leaf the slowest of the tree, and a buffer
+fed one level lower still left the SRAMs among the latest sinks on the
+estimates. So the SRAMs are clocked about 30 ps ahead of the registers around
+them, which costs setup only on the paths into them and gives their inputs
+hold margin. The clock wires are estimated on M5 and routed on M4 to M7, with the
 tree builder's double-spacing rule on the nets near the root. The trunk, from
 the buffer at the pin through the buffer that the builder puts on its wire to
 the root's net, about 215 um, is made after the builder has given its rule, so

@@ -149,7 +149,7 @@ placement and has its own table.
 
 Records: ``r01.rst`` to ``r15.rst``, ``r17.rst``, ``r18.rst``, ``r20.rst``,
 ``r22.rst`` (which also records r21), ``r23.rst`` (which also records
-r24), ``r25.rst``, ``r26.rst`` and ``r27.rst``; run r16
+r24), ``r25.rst``, ``r26.rst``, ``r27.rst`` and ``r28.rst``; run r16
 was lost with its machine in detailed routing (``r17.rst``), and run r19, a clean build
 of 2bc10fc, was stopped in global routing when its session ended and has no record. Runs r10, r11 and r13 are built from a
 clean checkout, r10 with the flow of 6446b49, r11 with that of dedac28 and

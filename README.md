@@ -106,8 +106,13 @@ Open:
   gates reach 351.8 to 353.8 ps, on branches with no padding to remove. r26
   missed by 10.1 ps, with its latest at the u_fwd registers, which the clock
   trim and leaf split of r27 brought earlier.
-  Release 1.1 met the limit by 4.0 ps. Mending it needs a new tree stage and
-  routing (about five hours of build in r27).
+  Release 1.1 met the limit by 4.0 ps. Run r28 builds a new tree stage on
+  r27's placement (`runs/r28.rst`): each SRAM clock pin gets a buffer of its
+  own, and the latest clock gates' trees are rebuilt as one level. On the
+  tree stage's estimates the sinks lie between 319.8 and 365.7 ps from the pin
+  (r27: 318.6 to 368.7 ps), with the SRAMs no longer among the latest. Its
+  routing, sign-off and own checks have not finished, so the miss stands until
+  they do.
 - Release 1.2 is not released: `runs/signoff.csv` holds r27's recorded
   figures, but `make release-cpr` and `make release-cpr_vt` have not run, and
   the clock insertion miss stands.
