@@ -134,6 +134,8 @@ r27   6680d41    detailed route,                                          0
       013a887    seven passes
 r27   6680d41    routed, ECO,     +5.3      0         6.2                 0     18,326     124,049
       8a36c4d    signoff run
+r28   6680d41    global route,    +1.8      0         15.0    0                 not read   not read
+      9a400c9    repaired
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the

@@ -78,5 +78,15 @@ puts the latest u_itx_row gates at about 354 ps with the driver (about 348 ps
 from the pin), a margin of about 2 ps: a forecast from r27's routing, not a
 measurement.
 
-Still to run: global and detailed routing, the ECO stage, sign-off of both
-levels and our own checks.
+Global routing
+--------------
+
+37 min 57 s (07:22 to 08:00; r27: 1 h 5 min): no overflow, 932,454 um of
+global-route wire (r27: 937,272 um). Repair found 54 slew violations and one
+capacitance violation (77 buffers in 49 nets, 17 resized), then setup at 4,378
+endpoints, ending at +1.8 ps on the flow's 25 ps margin (r27: +3.8 ps), and
+added 336 hold buffers to a 15 ps hold margin (r27: 384). Setup repair took
+22 min.
+
+Still to run: detailed routing (started at 08:01), the ECO stage, sign-off of
+both levels, our own checks and the views.
