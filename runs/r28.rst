@@ -88,5 +88,15 @@ endpoints, ending at +1.8 ps on the flow's 25 ps margin (r27: +3.8 ps), and
 added 336 hold buffers to a 15 ps hold margin (r27: 384). Setup repair took
 22 min.
 
-Still to run: detailed routing (started at 08:01), the ECO stage, sign-off of
-both levels, our own checks and the views.
+Detailed routing
+----------------
+
+Started at 08:01 on 14 threads. Markers after each pass, with r27's beside
+them: 33,816 (33,625), 3,754 (3,853); the third pass was at 90 % with 2,348
+markers after 42 min when this was written (10:37). The router's process
+peaked at 35.3 GB so far, and the machine kept at least 12,205 MB available
+(``build/memlog-resume4.tsv``).
+
+Still to run: the rest of detailed routing, the ECO stage, sign-off of both
+levels, our own checks and the views. The insertion forecast above is not a
+result until our clock check reads the routed block.
