@@ -34,7 +34,10 @@ times on each machine are in ``runs/README.rst``.
    (``CPR_ECO_HOLD_MARGIN``) has its cells moved to a slower Vt, one at a
    time from the endpoint back, where the cell's setup slack keeps the
    margin. Vt twins differ only in their implant layers, so these cells keep
-   their wires. Only negative slack left after that goes to the full repair,
+   their wires. Every delay is then computed again, since the incremental
+   reading after the swaps has been wrong (run r27 read -811.04 ps where the
+   repair then found no violation). Only negative slack left after that goes
+   to the full repair,
    with nets within 5 % of the slew or capacitance limit buffered. That
    repair destroys the wires of every net on a cell that was added, resized,
    moved or had its pins swapped, of the scan flops' scan-enable nets and of

@@ -120,14 +120,25 @@ proc cpr_eco_hold_vt {hold_margin setup_margin} {
 repair_design -slew_margin $::env(CPR_ECO_SLEW_MARGIN) -cap_margin $::env(CPR_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CPR_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 cpr_eco_hold_vt $::env(CPR_ECO_HOLD_MARGIN) $::env(CPR_ECO_SETUP_MARGIN)
+# The full repair runs on fresh timing. In r27, right after the hold swaps, the incremental
+# worst setup slack read -811.04 ps; the full repair then found no violation and changed
+# nothing, and the next reading was +5.27 ps. The incremental reading is printed, then every
+# delay is computed again before the decision.
+utl::report "ECO: incremental reading after the Vt swaps"
 report_worst_slack -max
 report_worst_slack -min
+sta::delays_invalid
+utl::report "ECO: reading after every delay is computed again"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $::env(CPR_ECO_SETUP_MARGIN) -verbose
 }
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin $::env(CPR_ECO_HOLD_MARGIN) -verbose
 }
+sta::delays_invalid
 report_worst_slack -max
 report_worst_slack -min
 report_tns
