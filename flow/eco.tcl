@@ -117,8 +117,107 @@ proc cpr_eco_hold_vt {hold_margin setup_margin} {
   utl::report "ECO hold by Vt: $swaps cells swapped"
 }
 
-repair_design -slew_margin $::env(CPR_ECO_SLEW_MARGIN) -cap_margin $::env(CPR_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(CPR_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+# Slew by Vt: the driver of each net with a pin within the slew margin of its limit goes to the
+# next faster Vt, as far as SLVT, while that net's worst slew stays over the margin; a swap stays
+# only if that slew falls. The margin is applied as a design limit for the search alone, then
+# lifted, so that each pin's own limit holds again. Run r29's routed block had three clock-gate
+# scan-enable pins at 324.8 to 326.8 ps against 320, on one net driven by a BUFx5 in LVT, and
+# the buffer that repair_design inserted there sent the whole die to the router; in SLVT the
+# driver takes the net to 311.0 ps.
+proc cpr_eco_faster_vt {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    return [expr {$vt eq "R" ? "${stem}L" : "${stem}SL"}]
+  }
+  return ""
+}
+# A pin or port by the name a report prints, with its brackets as printed or escaped as the
+# netlist has them
+proc cpr_eco_find_pin {name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set pin [sta::find_pin $candidate]
+    if {$pin ne "" && $pin ne "NULL"} { return $pin }
+  }
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1} { return $port }
+  utl::error FLW 938 "no pin or port $name, named in the slew report"
+}
+proc cpr_eco_net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+proc cpr_eco_slew_vt {margin_percent} {
+  report_worst_slack -max
+  # The limit and slack of the pin with the least slew slack; with none within its margin, the
+  # search has nothing to do
+  set limit [sta::max_slew_check_limit]
+  set slack [sta::max_slew_check_slack]
+  if {$slack >= $limit * $margin_percent / 100.0} {
+    utl::report [format "ECO slew by Vt: the least slew slack is %.1f ps of a %.1f ps limit; nothing to do" $slack $limit]
+    return
+  }
+  set tight [expr {$limit * (1.0 - $margin_percent / 100.0)}]
+  set_max_transition $tight [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} { continue }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      utl::error FLW 939 "slew report line not understood: $line"
+    }
+    set pin [cpr_eco_find_pin $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { continue }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] [list $cell $net]
+    }
+  }
+  set swaps 0
+  dict for {name entry} $drivers {
+    lassign $entry cell net
+    while {1} {
+      set before [cpr_eco_net_slew $net]
+      if {$before <= $tight} { break }
+      set old [get_property $cell ref_name]
+      set new [cpr_eco_faster_vt $old]
+      if {$new eq "" || [llength [get_lib_cells -quiet */$new]] == 0} { break }
+      replace_cell $cell $new
+      set after [cpr_eco_net_slew $net]
+      if {$after < $before} {
+        utl::report [format "ECO slew by Vt: %s %s -> %s, net %s slew %.1f -> %.1f ps (margin at %.1f)" \
+          $name $old $new [get_full_name $net] $before $after $tight]
+        incr swaps
+      } else {
+        replace_cell $cell $old
+        break
+      }
+    }
+  }
+  set_max_transition 1e6 [current_design]
+  utl::report "ECO slew by Vt: [dict size $drivers] nets over the margin, $swaps swaps"
+}
+
+cpr_eco_slew_vt $::env(CPR_ECO_SLEW_MARGIN)
+# Buffering needs the router, so it runs only where a slew or capacitance limit itself is still
+# broken, and then with the margin, since the reroute moves other wires too. In r29 the SLVT
+# driver left the net at 311.0 ps against 320, inside the limit and outside the margin.
+report_check_types -max_slew -max_capacitance -violators
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin $::env(CPR_ECO_SLEW_MARGIN) -cap_margin $::env(CPR_ECO_SLEW_MARGIN) -verbose
+} else {
+  utl::report "ECO: no slew or capacitance limit broken; no buffering"
+}
+# Vt swaps alone: pin swaps, which the sequence otherwise also makes, reconnect wires
+repair_timing -setup -setup_margin $::env(CPR_ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 cpr_eco_hold_vt $::env(CPR_ECO_HOLD_MARGIN) $::env(CPR_ECO_SETUP_MARGIN)
 # The full repair runs on fresh timing. In r27, right after the hold swaps, the incremental
 # worst setup slack read -811.04 ps; the full repair then found no violation and changed
