@@ -52,9 +52,10 @@ final: route
 
 # Slew and timing ECO on the routed block, before fill: repair on extracted parasitics (or on
 # CPR_ECO_SPEF, given as corner and file pairs), route the touched nets again, then fill,
-# extraction and GDS in results/asap7/cpr/eco. It repairs what misses a sign-off limit, with slew
-# and capacitance held 5 % inside theirs and setup and hold CPR_ECO_SETUP_MARGIN and
-# CPR_ECO_HOLD_MARGIN (ps) inside, and skips the router when nothing changed. The margins cover
+# extraction and GDS in results/asap7/cpr/eco. It repairs what misses a sign-off limit: slew by
+# faster Vt drivers to 5 % inside the limit and by buffers only where the limit itself is broken,
+# setup and hold to CPR_ECO_SETUP_MARGIN and CPR_ECO_HOLD_MARGIN (ps) inside, Vt swaps first, and
+# skips the router when only Vt twins changed. The margins cover
 # the reroute that follows any change: the router then works over the whole die again. Run r27
 # went from +3.8 ps of setup after global-route repair to -7.66 ps once routed, and its ECO
 # mended that by pin swaps that leave no slack to spare.

@@ -29,21 +29,24 @@ times on each machine are in ``runs/README.rst``.
    (``flow/eco_names.tcl``), since the parasitics reader cannot find such a
    net and would time it with no wire; the clock leaf split names its buffer
    and net alike. It then extracts the routed block and repairs in two steps.
-   The first keeps every wire: setup repair by Vt swaps alone, to 3 ps of
-   slack (``CPR_ECO_SETUP_MARGIN``), then each path that misses 2 ps of hold
-   (``CPR_ECO_HOLD_MARGIN``) has its cells moved to a slower Vt, one at a
-   time from the endpoint back, where the cell's setup slack keeps the
-   margin. Vt twins differ only in their implant layers, so these cells keep
-   their wires. Every delay is then computed again, since the incremental
-   reading after the swaps has been wrong (run r27 read -811.04 ps where the
-   repair then found no violation). Only negative slack left after that goes
-   to the full repair,
-   with nets within 5 % of the slew or capacitance limit buffered. That
-   repair destroys the wires of every net on a cell that was added, resized,
-   moved or had its pins swapped, of the scan flops' scan-enable nets and of
-   the nets named in ``CPR_ECO_UNROUTE``, and the router then works over the
-   whole die again (2 h 23 min for five new cells in run r26's record); it
-   has stopped there on pins without access points (``DRT-1231``), and the
+   The first keeps every wire. The driver of each net with a slew within
+   5 % of its limit (``CPR_ECO_SLEW_MARGIN``) moves to a faster Vt while
+   that lowers the net's slew; setup is repaired by Vt swaps alone, without
+   pin swaps, to 3 ps of slack (``CPR_ECO_SETUP_MARGIN``); then each path
+   that misses 2 ps of hold (``CPR_ECO_HOLD_MARGIN``) has its cells moved to
+   a slower Vt, one at a time from the endpoint back, where the cell's setup
+   slack keeps the margin. Vt twins differ only in their implant layers, so
+   these cells keep their wires. Every delay is then computed again, since
+   the incremental reading after the swaps has been wrong (run r27 read
+   -811.04 ps where the repair then found no violation). The second step
+   needs the router: buffering where a slew or capacitance limit itself is
+   still broken (then with the 5 % margin), and the full repair where
+   negative slack is left. It destroys the wires of every net on a cell
+   that was added, resized, moved or had its pins swapped, of the scan
+   flops' scan-enable nets and of the nets named in ``CPR_ECO_UNROUTE``, and
+   the router then works over the whole die again (2 h 23 min for five new
+   cells in run r26's record); it has stopped there on pins without access
+   points (``DRT-1231``, runs r26, r27 and r29), and the
    stage retries it up to three times. The stage writes fill, extraction and
    GDS to ``build/flow/results/asap7/cpr/eco``. This is the closed block,
    ``cpr``.
