@@ -23,8 +23,9 @@ that change transform size between blocks. The RTL on main mends the rate
 specification describes that RTL. Its build r27 keeps release 1.1's die
 outline; its closed block passed sign-off, but it misses the
 project's clock insertion limit (354.8 ps from the pin at SS, at an SRAM's
-clock pin, against 350) and has not been released, so this note still
-describes release 1.1.
+clock pin, against 350). The later build r29 misses it by 0.7 ps and fails
+the clock slew at TT on one leaf. Neither has been released, so this note
+still describes release 1.1.
 
 Outline and pins
 ----------------

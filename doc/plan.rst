@@ -626,7 +626,13 @@ With the trunk rule, release 1.1 (run r25) has its sinks between 304.7 and
 RTL, with the clock trim and leaf split, has its sinks between 299.1 and
 354.8 ps from the pin (360.9 ps with the driver), a skew of 55.7 ps, in the
 closed block of run r27; the latest sink is the clock pin of the SRAM
-``u_pbuf.g_macro[1]``, and the limit is missed by 4.8 ps.
+``u_pbuf.g_macro[1]``, and the limit is missed by 4.8 ps. With the SRAM clock
+buffers and the one-level gate trees (run r29) the sinks lie between 300.5
+and 350.7 ps from the pin (356.8 ps with the driver), a skew of 50.2 ps; the
+SRAMs come between 300.4 and 316.3 ps, the latest sinks are ungated registers
+beside the SRAM columns, and the limit is missed by 0.7 ps. In r29 one leaf
+below a ``u_fwd`` gate, 24 to 27 um from its nine registers, routed to a
+clock slew of 89.4 ps at TT against at most 60.
 
 Timing
 ------

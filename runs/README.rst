@@ -136,6 +136,14 @@ r27   6680d41    routed, ECO,     +5.3      0         6.2                 0     
       8a36c4d    signoff run
 r28   6680d41    global route,    +1.8      0         15.0    0                 not read   not read
       9a400c9    repaired
+r29   6680d41    global route,    +1.8      0         15.0    0                 not read   not read
+      78435e1    repaired
+r29   6680d41    detailed route,                                          0
+      78435e1    eight passes
+r29   6680d41    routed, ECO,     +3.2      0         5.0                 0     18,182     123,433
+      19c9102    signoff run
+r29   6680d41    Vt recovery,     +3.4      0         4.9                 0     18,182     123,433
+      19c9102    signoff run
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
@@ -151,7 +159,7 @@ placement and has its own table.
 
 Records: ``r01.rst`` to ``r15.rst``, ``r17.rst``, ``r18.rst``, ``r20.rst``,
 ``r22.rst`` (which also records r21), ``r23.rst`` (which also records
-r24), ``r25.rst``, ``r26.rst``, ``r27.rst`` and ``r28.rst``; run r16
+r24), ``r25.rst``, ``r26.rst``, ``r27.rst``, ``r28.rst`` and ``r29.rst``; run r16
 was lost with its machine in detailed routing (``r17.rst``), and run r19, a clean build
 of 2bc10fc, was stopped in global routing when its session ended and has no record. Runs r10, r11 and r13 are built from a
 clean checkout, r10 with the flow of 6446b49, r11 with that of dedac28 and
@@ -189,7 +197,10 @@ drop at 1.29 %, and our clock check failed (358.6 ps), so r23 was stopped
 before the Vt recovery. Run r24 takes r22's tree database, rebuilds the grid
 with the pairs as b765989 does before global routing, and runs global
 routing, detailed routing, the ECO stage and sign-off of ``cpr`` on it in a
-build folder of its own; it is not a clean build.
+build folder of its own; it is not a clean build. Run r28 builds a new tree
+stage on r27's placement and was lost with its machine while the router of its
+ECO stage ran. Run r29 is a clean build of r28's flow (78435e1) on a new
+machine, with its ECO stage and sign-off at 19c9102.
 
 The layout picture ``placed.png`` is made by ``scripts/picture.tcl`` and
 ``scripts/picture.py`` from r27's closed block after its ECO stage
@@ -213,6 +224,9 @@ cores, 48,330 MB):
 run                  machine            time                       detailed     router peak, lowest
                                                                    routing      available
 ==================== ================== ========================== ============ ====================
+r29, 78435e1 and     AMD EPYC, no swap  3 h 21 min, leaving out    1 h 33 min   37,295 MB, 10,473 MB
+19c9102                                 the ECO's stopped first
+                                        start (73 min)
 r23, 8696818         AMD EPYC, no swap  2 h 55 min to the end of   1 h 34 min   35,494 MB, 12,253 MB
                                         the cpr level, then
                                         stopped

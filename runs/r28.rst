@@ -97,6 +97,10 @@ markers after 42 min when this was written (10:37). The router's process
 peaked at 35.3 GB so far, and the machine kept at least 12,205 MB available
 (``build/memlog-resume4.tsv``).
 
-Still to run: the rest of detailed routing, the ECO stage, sign-off of both
-levels, our own checks and the views. The insertion forecast above is not a
-result until our clock check reads the routed block.
+Detailed routing ended with no marker after eight passes (3 h 55 min, peak
+36.2 GB). Its ECO stage swapped 56 cells to a faster Vt, swapped the pins of two
+cells, added one buffer and marked 617 nets (522 of them scan-enable nets)
+for rerouting, and the machine was lost with the build while that router
+ran. Nothing after it ran, so r28 has no routed
+clock figure; run r29 builds the same flow again from synthesis and measures
+it (``r29.rst``).

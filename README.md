@@ -41,8 +41,8 @@ block, `cpr`, unless the recovered one, `cpr_vt`, is named.
 | setup at SS, 943 ps | no negative slack | +5.3 ps | r27, sign-off, 8a36c4d |
 | hold at SS and FF | no negative slack | +6.2 ps at FF | r27, sign-off, 8a36c4d |
 | slew, capacitance | Liberty's limits (0.32 ns) | pass | r27, sign-off, 8a36c4d |
-| clock slew | at most 60 ps | 57.0 ps at TT | r27, sign-off, 8a36c4d |
-| clock insertion from the `clk` pin | at most 350 ps | **missed**: 299.1 to 354.8 ps at SS, latest at the clock pin of the SRAM `u_pbuf.g_macro[1]` | r27, `own_metric.py clock`, 8a36c4d |
+| clock slew | at most 60 ps | 57.0 ps at TT (r29: **missed**, 89.4 ps on one leaf, below) | r27, sign-off, 8a36c4d |
+| clock insertion from the `clk` pin | at most 350 ps | **missed**: 299.1 to 354.8 ps at SS, latest at the clock pin of the SRAM `u_pbuf.g_macro[1]`; best in r29, 300.5 to 350.7 ps (`signoff/pending`) | r27, `own_metric.py clock`, 8a36c4d; r29, 19c9102 |
 | clock skew | at most 80 ps | 55.7 ps | r27, `own_metric.py clock`, 8a36c4d |
 | static IR drop | 2 % per rail, the block's share 1.4 % | VDD 1.18 %, VSS 1.05 % | r27, sign-off, 8a36c4d |
 | power on the workload | recorded | 92.4 mW (SRAMs 44.1) | r27, sign-off, 8a36c4d |
@@ -60,16 +60,18 @@ that interval less the header beat.
 
 ## Status
 
-Release 1.1 (94bb7a4) is signed off on both levels (run r25, `runs/r25.rst`),
-but misses the sustained rate on streams that change transform size between
+Release 1.1 (94bb7a4) is signed off on both levels (run r25, `runs/r25.rst`)
+and stays the signed-off hand-off. It misses the sustained rate on streams that change transform size between
 blocks: its transpose and reorder buffers had four slots each, too few to hold
 4x4 transform blocks for the 16 cycles longer that an 8x8 transform block takes
 to turn around. Main's RTL (6680d41) puts a 4x4 transform block in half a slot
 of both buffers and gives the reorder buffer six slots (`doc/plan.rst`,
 section Transform buffers).
 
-Run r27 builds main's RTL (`runs/r27.rst`). Its closed block `cpr` ended
-SIGNOFF PASS, with the figures above and these from its run:
+Run r27 (synthesis to routing at 75964d6 and 013a887, ECO stage and sign-off
+at 8a36c4d) is the last layout of main's RTL to pass sign-off
+(`runs/r27.rst`). Its closed block `cpr` ended SIGNOFF PASS, with the figures
+above and these from its run:
 
 - synthesis 118,784 cells; floorplan at the fixed footprint, with the
   synthesized area at 54.2 % of the core (plan 54 %);
@@ -99,34 +101,41 @@ the FF one.
 
 Open:
 
-- Clock insertion: our clock check of `cpr` reads 299.1 to 354.8 ps from the
-  `clk` pin at SS against at most 350 (360.9 ps with the chip's driver), with
-  55.7 ps of skew. The latest sink is the clock pin of the SRAM
-  `u_pbuf.g_macro[1]`, and the registers under the `u_itx_row.storage` half
-  gates reach 351.8 to 353.8 ps, on branches with no padding to remove. r26
-  missed by 10.1 ps, with its latest at the u_fwd registers, which the clock
-  trim and leaf split of r27 brought earlier.
-  Release 1.1 met the limit by 4.0 ps. Run r28 builds a new tree stage on
-  r27's placement (`runs/r28.rst`): each SRAM clock pin gets a buffer of its
-  own, and the latest clock gates' trees are rebuilt as one level. On the
-  tree stage's estimates the sinks lie between 319.8 and 365.7 ps from the pin
-  (r27: 318.6 to 368.7 ps), with the SRAMs no longer among the latest. Its
-  routing, sign-off and own checks have not finished, so the miss stands until
-  they do.
-- Release 1.2 is not released: `runs/signoff.csv` holds r27's recorded
-  figures, but `make release-cpr` and `make release-cpr_vt` have not run, and
-  the clock insertion miss stands.
-- The ECO router cannot rework this routed block: with new cells it works over
-  the whole die again (2 h 23 min in r26), and in r27 it stopped twice on pins
-  without access points (`DRT-1231`), once in its third pass. The ECO stage
-  therefore repairs by Vt swaps first and needs the router only for what they
-  leave; a miss that needs a new cell would meet the router again.
+- Run r29 is the latest finished layout (`runs/r29.rst`): r28's tree stage,
+  which gives each SRAM clock pin a buffer of its own and rebuilds the latest
+  clock gates' trees as one level, built from a clean checkout (78435e1)
+  through routing, with the ECO stage and sign-off at 19c9102. Both levels
+  ended SIGNOFF FAIL on one check, the clock slew at TT: 89.4 ps (`cpr`) and
+  88.6 ps (`cpr_vt`) against at most 60, at nine registers of
+  `u_fwd.g_fifo[12]` on one leaf that sits 24 to 27 um from them and whose
+  routed wire carries the slew (33.9 ps at SS on the tree stage's estimates,
+  91.9 ps routed). Every other sign-off check passed on both levels, as did
+  `make check-views`.
+- Clock insertion: **missed** three times, by r26 (360.1 ps from the `clk`
+  pin), r27 (354.8 ps) and r29 (350.7 ps on `cpr`, 350.6 ps on `cpr_vt`,
+  skew 50.2 ps), against at most 350; it stands in `signoff/pending` with
+  r29's figure. In r29 the latest registers are ungated ones of
+  `u_fwd_blend`, `u_fwd_mask` and `u_pbuf` beside the SRAM columns. The pin
+  buffer and the trunk take 113 ps before the register tree's root, mostly
+  in the resistance of the trunk's two long nets (the platform's M4 to M7
+  allow no width between 1x and 5x); below it come seven buffer levels, all
+  SLVT, and the latest branch's level-5 buffer also drives four of the eight
+  SRAM clock buffers. The SRAM pins came 300.4 to 316.3 ps from the pin.
+  Release 1.1 met the limit by 4.0 ps.
+- Release 1.2 is not released: no layout of main's RTL meets every target,
+  `runs/signoff.csv` holds r27's recorded figures, and `make release-cpr`
+  and `make release-cpr_vt` have not run.
+- The ECO router cannot rework this routed block: with new cells it works
+  over the whole die again, and it stopped on pins without access points
+  (`DRT-1231`) in r26, r27 and r29, in r27 and r29 in its third pass. The
+  ECO stage therefore mends slew by a faster Vt on the driver, setup by Vt
+  swaps without pin swaps, and hold by slower Vt, all of which keep every
+  wire; r29's closed block needed nothing else (59 Vt swaps). A miss that
+  needs a new cell would meet the router again.
 - The block is 124,049 placed cells against the requirements' estimate of
   about 50,000 (`signoff/pending`); the two transform passes take about
   63,500 and the flip-flops 19,275 (`doc/plan.rst`, section Size and outline).
   Sign-off's own size bar (150,000) passed.
-- The trunk costs about 115 ps before the root, mostly in the resistance of
-  its two long nets; the platform's M4 to M7 allow no width between 1x and 5x.
 - The 8x8 latency is exactly at its bound of 40 cycles.
 - The pixel lanes are fixed at 4, the only count that meets the rate and the
   8x8 latency, so the plan's `LANES` parameter is not built (`doc/plan.rst`,
@@ -140,7 +149,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs: the sign-off command's lock, design, bench, coverage, mutant and early
 checks, and the flow through global placement with the floorplan check.
 `make signoff` rebuilds both levels from a clean checkout to GDS and signs them
-off, in about three hours on 15 cores and 48 GB. `doc/flow.rst` lists the
+off, in about three and a half hours on 15 cores and 48 GB (run r29:
+3 h 21 min). `doc/flow.rst` lists the
 stages, our own checks and the other targets. Results go to `build/`, which
 is best made a link to a cache folder.
 
