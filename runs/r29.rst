@@ -188,6 +188,13 @@ M5, the net had 8.8 fF of wire and 33.9 ps at its worst sink at SS, under the
 22.9 ps: the slew is in the wire. No Vt twin can mend it, and moving or
 splitting the leaf needs the router.
 
+Over all 1,836 nets that drive register or SRAM clock pins in the closed
+block (probe, SS, its SPEF), that leaf is an outlier: its farthest register
+is 35.4 um from the buffer, while nets that reach 60 um read 20 to 51 ps. Next come the one-level leaves
+that the trim built under the ``u_itx_row`` half gates (``clknet_flat_*``),
+53 to 64.5 ps at SS with registers up to 58 um from their BUFx12; sign-off
+read none of them over 60 ps at TT.
+
 Stage times of the sign-off part (``scripts/stage_table.py`` on
 ``build/memlog-signoff.tsv``): ECO stage with fill, extraction and GDS
 6.4 min; ``cpr`` sign-off 14.6 min and own checks 5.4 min; Vt recovery
