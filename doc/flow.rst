@@ -18,8 +18,9 @@ times on each machine are in ``runs/README.rst``.
    when the synthesized area is more than a point from the planned
    utilization (``flow/outline.tcl``). After the tree builder,
    ``flow/post_cts.tcl`` gives each SRAM clock pin a buffer of its own
-   (``flow/clock_tree.tcl``), splits leaf nets with a high estimated clock
-   slew (``flow/clock_leaves.tcl``), removes the builder's delay buffers and
+   (``flow/clock_tree.tcl``), moves each leaf buffer that lies more than
+   10 um from the centre of its registers to that centre and splits leaf nets
+   with a high estimated clock slew (``flow/clock_leaves.tcl``), removes the builder's delay buffers and
    register root buffer where the latest clock arrival does not rise, rebuilds
    the trees of the latest clock gates as one level of leaves where that
    brings their registers earlier (``flow/clock_trim.tcl``), reorders the scan

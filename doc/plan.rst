@@ -572,9 +572,14 @@ ungated registers and delay buffers over the gates' tree. After routing, the
 registers below that padding came latest (run r26), so the flow removes it
 wherever the estimated latest arrival does not rise and the skew stays within
 65 ps, enlarging the driver that takes a removed buffer's loads when the
-removal slows it (``flow/clock_trim.tcl``), and before that splits leaf
-nets whose estimated slew is high, which were the u_fwd gates' long leaves
-(``flow/clock_leaves.tcl``). Below each gate the builder builds a binary tree:
+removal slows it (``flow/clock_trim.tcl``), and before that moves each leaf
+buffer that lies more than 10 um from the centre of its registers to that
+centre, with the builder's dummy loads on its net, and splits leaf nets whose
+estimated slew is high, which were the u_fwd gates' long leaves
+(``flow/clock_leaves.tcl``). A leaf buffer left 24 to 27 um from its nine
+registers read 89.4 ps of clock slew at TT once routed (run r29), against
+33.9 ps estimated at SS with the clock wires on M5, where the routed net had
+16.2 fF of wire against 8.8 fF estimated, with all nine registers behind it. Below each gate the builder builds a binary tree:
 13 buffers in three levels for the 64 registers of a ``u_itx_row.storage``
 half gate, and those registers were the latest of run r27 after the SRAMs.
 Where a gate's registers lie within 10 ps of the latest estimated arrival, the

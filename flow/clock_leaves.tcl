@@ -1,12 +1,20 @@
-# Clock leaf split, after the tree is built and before the trim and repair
-# A leaf buffer of a clock gate's tree can be left driving registers spread over 20 um or more.
-# After routing, the clock slew at TT on run r26's u_fwd gate leaves reached 61.7 ps against the
-# 60 ps limit, while the flow's estimates (clock wires on M5) read 50.7 ps at TT and 53.8 ps at
-# SS on the same kind of leaf. Each leaf net whose estimated slew at a register exceeds
-# CPR_CLOCK_LEAF_SLEW (ps, at the slow corner) is split in two: its registers are halved along
-# the longer side of their bounding box, and a second buffer of the same kind, fed from the same
-# net, drives the farther half from its centre, while the first moves to the centre of the
-# nearer half. Legalisation follows in the flow. Each split is reported.
+# Clock leaves, after the tree is built and before the trim and repair
+# The tree builder can leave a leaf buffer away from the registers it drives, or driving
+# registers spread over 20 um or more, and routing then puts the leaf's whole load behind a long
+# wire. After routing, run r26's u_fwd gate leaves reached 61.7 ps of clock slew at TT against
+# the 60 ps limit, where the flow's estimates (clock wires on M5) read 50.7 ps at TT and 53.8 ps
+# at SS; run r29's leaf clkbuf_3_5_0 of u_fwd.g_fifo[12], 24 to 27 um from its nine registers,
+# read 89.4 ps at TT once routed, where the estimate read 33.9 ps at SS.
+# Two steps, each reported:
+# - each leaf buffer that lies more than CPR_CLOCK_LEAF_OFFSET (um) from the centre of its
+#   registers moves to that centre, with the tree builder's dummy loads on its net;
+# - then each leaf net whose estimated slew at a register exceeds CPR_CLOCK_LEAF_SLEW (ps, at the
+#   slow corner) is split in two: its registers are halved along the longer side of their
+#   bounding box, and a second buffer of the same kind, fed from the same net, drives the
+#   farther half from its centre, while the first moves to the centre of the nearer half, its
+#   dummy loads with it.
+# Legalisation follows in the flow. A leaf net here is a buffer driving register clock pins and
+# nothing else but dummy loads.
 
 proc cpr_leaf_centre {iterms} {
   set sx 0.0
@@ -28,6 +36,66 @@ proc cpr_leaf_dummy {inst} {
   return 1
 }
 
+# Driver, register clock pins and dummy loads of a leaf net, or an empty list where the net is
+# not a buffer driving registers only
+proc cpr_leaf_parts {net} {
+  set driver ""
+  set sinks {}
+  set dummies {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    } elseif {[cpr_leaf_dummy [$iterm getInst]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      incr other
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $other > 0 || ![llength $sinks]} {
+    return {}
+  }
+  return [list $driver $sinks $dummies]
+}
+
+proc cpr_leaf_place {driver dummies x y} {
+  foreach inst [concat [list $driver] $dummies] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Moves each leaf buffer that lies more than offset um from the centre of its registers
+proc cpr_leaf_offsets {offset} {
+  set block [ord::get_db_block]
+  set limit [expr {$offset * [$block getDbUnitsPerMicron]}]
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  set moved 0
+  dict for {name net} $nets {
+    set parts [cpr_leaf_parts $net]
+    if {![llength $parts]} { continue }
+    lassign $parts driver sinks dummies
+    lassign [$driver getLocation] dx dy
+    lassign [cpr_leaf_centre $sinks] cx cy
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance <= $limit} { continue }
+    cpr_leaf_place $driver $dummies $cx $cy
+    utl::report [format "Clock leaves: %s moved %.1f um to the centre of its %d registers" \
+      [$driver getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] [llength $sinks]]
+    incr moved
+  }
+  utl::report "Clock leaves: $moved leaf buffers moved, more than $offset um from their registers"
+  if {$moved > 0} {
+    estimate_parasitics -placement
+  }
+}
+
 proc cpr_clock_leaves {limit} {
   set block [ord::get_db_block]
   # Leaf nets: a buffer driving register clock pins, and dummy loads
@@ -40,22 +108,12 @@ proc cpr_clock_leaves {limit} {
   }
   set split 0
   dict for {name net} $leaves {
-    set driver ""
-    set sinks {}
-    set other 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend sinks $iterm
-      } elseif {![cpr_leaf_dummy [$iterm getInst]]} {
-        incr other
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $other > 0 || [llength $sinks] < 4} {
-      utl::report "Clock leaves: $name left as it is (not a buffer driving registers only)"
+    set parts [cpr_leaf_parts $net]
+    if {![llength $parts] || [llength [lindex $parts 1]] < 4} {
+      utl::report "Clock leaves: $name left as it is (not a buffer driving four or more registers only)"
       continue
     }
+    lassign $parts driver sinks dummies
     # Halve along the longer side
     set xs {}
     set ys {}
@@ -98,7 +156,7 @@ proc cpr_clock_leaves {limit} {
     }
     $buffer setLocation $fx $fy
     $buffer setPlacementStatus PLACED
-    $driver setLocation $nx $ny
+    cpr_leaf_place $driver $dummies $nx $ny
     utl::report [format "Clock leaves: %s split, %d registers stay on %s, %d move to %s" \
       $name [llength $near] [$driver getName] [llength $far] [$buffer getName]]
     incr split
@@ -109,4 +167,5 @@ proc cpr_clock_leaves {limit} {
   }
 }
 
+cpr_leaf_offsets $::env(CPR_CLOCK_LEAF_OFFSET)
 cpr_clock_leaves $::env(CPR_CLOCK_LEAF_SLEW)

@@ -103,6 +103,10 @@ export CPR_CLOCK_SRAM_BUFFER = BUFx24_ASAP7_75t_SL
 # many ps: run r26's u_fwd gate leaves read 45 to 50 ps here and 59.5 to 61.7 ps at TT after
 # routing, against the 60 ps limit.
 export CPR_CLOCK_LEAF_SLEW = 42
+# and first moves each leaf buffer lying more than this many um from the centre of its registers
+# to that centre: run r29's leaf of u_fwd.g_fifo[12] lay 24 to 27 um from its nine registers and
+# read 89.4 ps of clock slew at TT once routed, against an estimate of 33.9 ps at SS.
+export CPR_CLOCK_LEAF_OFFSET = 10
 # The tree is SLVT, since it must reach the far corner from the south-west pin within the
 # insertion budget; it is about 3 % of the cells. The clock gates sit on a tree of their own
 # (the macro tree), clustered tightly so that its leaf wires stay short.
