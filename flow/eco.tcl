@@ -218,6 +218,21 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
 # Vt swaps alone: pin swaps, which the sequence otherwise also makes, reconnect wires
 repair_timing -setup -setup_margin $::env(CPR_ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+# The sequence can still size a cell up (r30: place18145, BUFx2 to BUFx3, both SLVT), and a cell
+# of another size must be legalised and routed again. Each such change is put back here; what
+# the Vt twins leave unmet goes to the full repair below.
+set sizings_undone 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} { continue }
+  set old [lindex $before($name) 0]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new || [cpr_eco_vt_twins $old $new]} { continue }
+  $inst swapMaster [[ord::get_db] findMaster $old]
+  utl::report "ECO: $name put back from $new to $old (not a Vt twin)"
+  incr sizings_undone
+}
+utl::report "ECO: $sizings_undone cells sized by the Vt-only step put back"
 cpr_eco_hold_vt $::env(CPR_ECO_HOLD_MARGIN) $::env(CPR_ECO_SETUP_MARGIN)
 # The full repair runs on fresh timing. In r27, right after the hold swaps, the incremental
 # worst setup slack read -811.04 ps; the full repair then found no violation and changed
