@@ -33,7 +33,8 @@ times on each machine are in ``runs/README.rst``.
    The first keeps every wire. The driver of each net with a slew within
    5 % of its limit (``CPR_ECO_SLEW_MARGIN``) moves to a faster Vt while
    that lowers the net's slew; setup is repaired by Vt swaps alone, without
-   pin swaps, to 3 ps of slack (``CPR_ECO_SETUP_MARGIN``); then each path
+   pin swaps, to 3 ps of slack (``CPR_ECO_SETUP_MARGIN``), and any cell
+   that this step sizes instead gets its old master back; then each path
    that misses 2 ps of hold (``CPR_ECO_HOLD_MARGIN``) has its cells moved to
    a slower Vt, one at a time from the endpoint back, where the cell's setup
    slack keeps the margin. Vt twins differ only in their implant layers, so

@@ -24,8 +24,10 @@ specification describes that RTL. Its build r27 keeps release 1.1's die
 outline; its closed block passed sign-off, but it misses the
 project's clock insertion limit (354.8 ps from the pin at SS, at an SRAM's
 clock pin, against 350). The later build r29 misses it by 0.7 ps and fails
-the clock slew at TT on one leaf. Neither has been released, so this note
-still describes release 1.1.
+the clock slew at TT on one leaf; r30, with its leaf buffers moved to their
+registers, passes sign-off on its closed block with a clock slew of 58.9 ps
+at TT and misses the insertion limit by 10.9 ps. None has been released, so
+this note still describes release 1.1.
 
 Outline and pins
 ----------------

@@ -637,7 +637,12 @@ and 350.7 ps from the pin (356.8 ps with the driver), a skew of 50.2 ps; the
 SRAMs come between 300.4 and 316.3 ps, the latest sinks are ungated registers
 beside the SRAM columns, and the limit is missed by 0.7 ps. In r29 one leaf
 below a ``u_fwd`` gate, 24 to 27 um from its nine registers, routed to a
-clock slew of 89.4 ps at TT against at most 60.
+clock slew of 89.4 ps at TT against at most 60. With each leaf buffer moved
+to its registers (run r30) the worst clock slew at TT is 58.9 ps, on a
+``u_fwd`` leaf whose six registers spread 25.6 um from their centre, and the
+sinks lie between 303.4 and 360.9 ps from the pin (367.0 ps with the driver),
+a skew of 57.5 ps, latest ``u_fwd_blend.out_pred[31]``: 10.9 ps over the
+limit.
 
 Timing
 ------

@@ -144,6 +144,14 @@ r29   6680d41    routed, ECO,     +3.2      0         5.0                 0     
       19c9102    signoff run
 r29   6680d41    Vt recovery,     +3.4      0         4.9                 0     18,182     123,433
       19c9102    signoff run
+r30   6680d41    global route,    +1.9      0         15.0    0                 not read   not read
+      0f20afb    repaired
+r30   6680d41    detailed route,                                          0
+      0f20afb    eight passes
+r30   6680d41    routed, ECO,     +2.7      0         6.8                 0     18,179     123,402
+      95e8331    signoff run
+r30   6680d41    Vt recovery,     +2.8      0         7.0                 0     not read   123,402
+      95e8331    signoff run
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
@@ -159,7 +167,7 @@ placement and has its own table.
 
 Records: ``r01.rst`` to ``r15.rst``, ``r17.rst``, ``r18.rst``, ``r20.rst``,
 ``r22.rst`` (which also records r21), ``r23.rst`` (which also records
-r24), ``r25.rst``, ``r26.rst``, ``r27.rst``, ``r28.rst`` and ``r29.rst``; run r16
+r24), ``r25.rst``, ``r26.rst``, ``r27.rst``, ``r28.rst``, ``r29.rst`` and ``r30.rst``; run r16
 was lost with its machine in detailed routing (``r17.rst``), and run r19, a clean build
 of 2bc10fc, was stopped in global routing when its session ended and has no record. Runs r10, r11 and r13 are built from a
 clean checkout, r10 with the flow of 6446b49, r11 with that of dedac28 and
@@ -200,7 +208,9 @@ routing, detailed routing, the ECO stage and sign-off of ``cpr`` on it in a
 build folder of its own; it is not a clean build. Run r28 builds a new tree
 stage on r27's placement and was lost with its machine while the router of its
 ECO stage ran. Run r29 is a clean build of r28's flow (78435e1) on a new
-machine, with its ECO stage and sign-off at 19c9102.
+machine, with its ECO stage and sign-off at 19c9102. Run r30 is a clean
+build of 0f20afb, which moves leaf buffers to their registers, on a new
+machine, with its ECO stage and sign-off at 95e8331.
 
 The layout picture ``placed.png`` is made by ``scripts/picture.tcl`` and
 ``scripts/picture.py`` from r27's closed block after its ECO stage

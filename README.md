@@ -41,8 +41,8 @@ block, `cpr`, unless the recovered one, `cpr_vt`, is named.
 | setup at SS, 943 ps | no negative slack | +5.3 ps | r27, sign-off, 8a36c4d |
 | hold at SS and FF | no negative slack | +6.2 ps at FF | r27, sign-off, 8a36c4d |
 | slew, capacitance | Liberty's limits (0.32 ns) | pass | r27, sign-off, 8a36c4d |
-| clock slew | at most 60 ps | 57.0 ps at TT (r29: **missed**, 89.4 ps on one leaf, below) | r27, sign-off, 8a36c4d |
-| clock insertion from the `clk` pin | at most 350 ps | **missed**: 299.1 to 354.8 ps at SS, latest at the clock pin of the SRAM `u_pbuf.g_macro[1]`; best in r29, 300.5 to 350.7 ps (`signoff/pending`) | r27, `own_metric.py clock`, 8a36c4d; r29, 19c9102 |
+| clock slew | at most 60 ps | 57.0 ps at TT (r29: **missed**, 89.4 ps on one leaf; r30: 58.9 ps, below) | r27, sign-off, 8a36c4d; r30, sign-off, 95e8331 |
+| clock insertion from the `clk` pin | at most 350 ps | **missed**: 299.1 to 354.8 ps at SS, latest at the clock pin of the SRAM `u_pbuf.g_macro[1]`; best in r29, 300.5 to 350.7 ps; r30, 303.4 to 360.9 ps (`signoff/pending`) | r27, `own_metric.py clock`, 8a36c4d; r29, 19c9102; r30, 95e8331 |
 | clock skew | at most 80 ps | 55.7 ps | r27, `own_metric.py clock`, 8a36c4d |
 | static IR drop | 2 % per rail, the block's share 1.4 % | VDD 1.18 %, VSS 1.05 % | r27, sign-off, 8a36c4d |
 | power on the workload | recorded | 92.4 mW (SRAMs 44.1) | r27, sign-off, 8a36c4d |
@@ -101,20 +101,23 @@ the FF one.
 
 Open:
 
-- Run r29 is the latest finished layout (`runs/r29.rst`): r28's tree stage,
-  which gives each SRAM clock pin a buffer of its own and rebuilds the latest
-  clock gates' trees as one level, built from a clean checkout (78435e1)
-  through routing, with the ECO stage and sign-off at 19c9102. Both levels
-  ended SIGNOFF FAIL on one check, the clock slew at TT: 89.4 ps (`cpr`) and
-  88.6 ps (`cpr_vt`) against at most 60, at nine registers of
-  `u_fwd.g_fifo[12]` on one leaf that sits 24 to 27 um from them and whose
-  routed wire carries the slew (33.9 ps at SS on the tree stage's estimates,
-  91.9 ps routed). Every other sign-off check passed on both levels, as did
-  `make check-views`.
+- Run r30 is the latest layout (`runs/r30.rst`): main's flow at 0f20afb,
+  built from a clean checkout through routing, with the ECO stage and
+  sign-off at 95e8331. Its tree stage moves each leaf buffer that lies more
+  than 10 um from the centre of its registers to that centre: r29's clock
+  slew miss (89.4 ps at TT) was on a leaf whose buffer lay 28.5 um from that
+  centre, one of 35 `u_fwd` gate leaves 15 to 38 um from it. `cpr`
+  passed sign-off (SIGNOFF PASS, 27 checks): clock slew 58.9 ps at TT, on
+  a `u_fwd.g_fifo[13]` leaf whose six registers spread 25.6 um, setup
+  +2.7 ps, hold +6.8 ps, IR 1.22 % and 1.01 %. `cpr_vt` passed too
+  (28 checks): clock slew 58.8 ps, setup +2.8 ps, hold +7.0 ps.
+  Our clock check fails on r30 (below), so r30 is not a release either.
 - Clock insertion: **missed** three times, by r26 (360.1 ps from the `clk`
   pin), r27 (354.8 ps) and r29 (350.7 ps on `cpr`, 350.6 ps on `cpr_vt`,
   skew 50.2 ps), against at most 350; it stands in `signoff/pending` with
-  r29's figure. In r29 the latest registers are ungated ones of
+  r29's figure. r30 reads 303.4 to 360.9 ps (skew 57.5 ps, latest
+  `u_fwd_blend.out_pred[31]`) with a tree stage whose estimates equal
+  r29's; where its 10 ps more arose is not yet analysed. In r29 the latest registers are ungated ones of
   `u_fwd_blend`, `u_fwd_mask` and `u_pbuf` beside the SRAM columns. The pin
   buffer and the trunk take 113 ps before the register tree's root, mostly
   in the resistance of the trunk's two long nets (the platform's M4 to M7
@@ -130,7 +133,8 @@ Open:
   (`DRT-1231`) in r26, r27 and r29, in r27 and r29 in its third pass. The
   ECO stage therefore mends slew by a faster Vt on the driver, setup by Vt
   swaps without pin swaps, and hold by slower Vt, all of which keep every
-  wire; r29's closed block needed nothing else (59 Vt swaps). A miss that
+  wire; r29's closed block needed nothing else (59 Vt swaps), nor did r30's
+  (42), once the Vt-only step's one sizing was put back. A miss that
   needs a new cell would meet the router again.
 - The block is 124,049 placed cells against the requirements' estimate of
   about 50,000 (`signoff/pending`); the two transform passes take about
