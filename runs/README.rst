@@ -150,7 +150,7 @@ r30   6680d41    detailed route,                                          0
       0f20afb    eight passes
 r30   6680d41    routed, ECO,     +2.7      0         6.8                 0     18,179     123,402
       95e8331    signoff run
-r30   6680d41    Vt recovery,     +2.8      0         7.0                 0     not read   123,402
+r30   6680d41    Vt recovery,     +2.8      0         7.0                 0     18,179     123,402
       95e8331    signoff run
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
@@ -234,6 +234,9 @@ cores, 48,330 MB):
 run                  machine            time                       detailed     router peak, lowest
                                                                    routing      available
 ==================== ================== ========================== ============ ====================
+r30, 0f20afb and     AMD EPYC, no swap  5 h 22 min, leaving out    2 h 32 min   36,213 MB, 11,682 MB
+95e8331                                 the ECO's stopped first
+                                        start (16 min)
 r29, 78435e1 and     AMD EPYC, no swap  3 h 21 min, leaving out    1 h 33 min   37,295 MB, 10,473 MB
 19c9102                                 the ECO's stopped first
                                         start (73 min)

@@ -147,5 +147,13 @@ utilization pass; the clock check **fails**: 303.4 to 360.9 ps from the pin
 passed (24.1 min, 13.2 GB peak): clock slew at TT 58.8 ps, setup +2.8 ps,
 hold +7.0 ps, IR drop 1.22 % and 1.00 %, 91.6 mW, leakage 1.378 mW.
 
-Our checks on ``cpr_vt`` and ``make check-views`` were still running when
-this record was written, and are not read here.
+Our checks on ``cpr_vt``: scan, vt (SLVT 9.8 %, RVT 84.2 % of cells) and
+utilization pass; the clock check **fails** with the same figures as on
+``cpr`` (303.4 to 360.9 ps, skew 57.5 ps). ``make signoff`` thus ends with a
+failure status, on our clock check alone. ``make check-views`` passed on
+the recovered block's views; the build ended at 02:14.
+
+The build's three parts ran 26 min (to detailed placement), 3 h 12 min
+(tree stage to routing) and 1 h 44 min (the ECO's second start to the
+views), 5 h 22 min in all, leaving out the ECO's stopped first start
+(16 min) and the 18 min between the first two parts.
