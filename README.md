@@ -153,7 +153,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs: the sign-off command's lock, design, bench, coverage, mutant and early
 checks, and the flow through global placement with the floorplan check.
 `make signoff` rebuilds both levels from a clean checkout to GDS and signs them
-off, in about three and a half hours on 15 cores and 48 GB (run r29:
+off, in three and a half to five and a half hours on 15 cores and 48 GB (run r29:
 3 h 21 min; run r30, on a slower machine, 5 h 22 min). `doc/flow.rst` lists the
 stages, our own checks and the other targets. Results go to `build/`, which
 is best made a link to a cache folder.
