@@ -5,9 +5,16 @@
 # the 60 ps limit, where the flow's estimates (clock wires on M5) read 50.7 ps at TT and 53.8 ps
 # at SS; run r29's leaf clkbuf_3_5_0 of u_fwd.g_fifo[12], 24 to 27 um from its nine registers,
 # read 89.4 ps at TT once routed, where the estimate read 33.9 ps at SS.
-# Two steps, each reported:
+# Three steps, each reported:
 # - each leaf buffer that lies more than CPR_CLOCK_LEAF_OFFSET (um) from the centre of its
 #   registers moves to that centre, with the tree builder's dummy loads on its net;
+# - after the trim (flow/post_cts.tcl calls cpr_leaf_reach), each leaf net with a register more
+#   than CPR_CLOCK_LEAF_REACH (um) from its buffer is split into two groups of nearby registers,
+#   each with a buffer at its centre, except the trim's one-level gate leaves: run r30's leaf
+#   clkbuf_leaf_653 drove three registers 9 um away and two 28 um away, and those two came 11.5
+#   ps after the buffer's output once routed (3.6 ps estimated), the block's latest sinks.
+#   Split before the trim, the extra leaves slowed the multi-level u_itx_row half-gate trees,
+#   and the trim then left one of them 8 ps later on the estimates than without the split;
 # - then each leaf net whose estimated slew at a register exceeds CPR_CLOCK_LEAF_SLEW (ps, at the
 #   slow corner) is split in two: its registers are halved along the longer side of their
 #   bounding box, and a second buffer of the same kind, fed from the same net, drives the
@@ -162,6 +169,95 @@ proc cpr_clock_leaves {limit} {
     incr split
   }
   utl::report "Clock leaves: $split leaf nets split above [format %.0f $limit] ps"
+  if {$split > 0} {
+    estimate_parasitics -placement
+  }
+}
+
+# Splits each leaf net with a register more than reach um from its buffer in two groups, by
+# two-means on the registers' locations seeded with the two registers farthest apart. The group
+# nearer the buffer keeps it, and the buffer moves to that group's centre with its dummy loads;
+# a second buffer of the same kind, fed from the same net, drives the other group from its
+# centre.
+proc cpr_leaf_reach {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $nets {
+    set parts [cpr_leaf_parts $net]
+    if {![llength $parts]} { continue }
+    lassign $parts driver sinks dummies
+    # The trim's one-level gate leaves keep the groups it gave them
+    if {[llength $sinks] < 2 || [string match clkbuf_flat_* [$driver getName]]} { continue }
+    lassign [$driver getLocation] dx dy
+    set far 0
+    set points {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$far <= $limit} { continue }
+    set seed_distance -1
+    # Seeds: the two registers farthest apart
+    foreach a $points {
+      foreach b $points {
+        set d [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        if {$d > $seed_distance} {
+          set seed_distance $d
+          set centres [list [lrange $a 0 1] [lrange $b 0 1]]
+        }
+      }
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set groups [list {} {}]
+      foreach p $points {
+        lassign $p x y
+        set d0 [expr {abs($x - [lindex $centres 0 0]) + abs($y - [lindex $centres 0 1])}]
+        set d1 [expr {abs($x - [lindex $centres 1 0]) + abs($y - [lindex $centres 1 1])}]
+        set g [expr {$d0 <= $d1 ? 0 : 1}]
+        lset groups $g [concat [lindex $groups $g] [list [lindex $p 2]]]
+      }
+      if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} { break }
+      set moved [list [cpr_leaf_centre [lindex $groups 0]] [cpr_leaf_centre [lindex $groups 1]]]
+      if {$moved eq $centres} { break }
+      set centres $moved
+    }
+    lassign $groups near away
+    if {$seed_distance == 0 || ![llength $near] || ![llength $away]} {
+      utl::report "Clock leaves: $name left as it is (its registers form no two groups)"
+      continue
+    }
+    lassign $centres near_centre away_centre
+    if {abs([lindex $away_centre 0] - $dx) + abs([lindex $away_centre 1] - $dy)
+        < abs([lindex $near_centre 0] - $dx) + abs([lindex $near_centre 1] - $dy)} {
+      lassign [list $away $near] near away
+      lassign [list $away_centre $near_centre] near_centre away_centre
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "${name}_reach"]
+    set new_net [odb::dbNet_create $block "${name}_reach"]
+    $new_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $new_net setNonDefaultRule [$net getNonDefaultRule] }
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $away {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setLocation {*}$away_centre
+    $buffer setPlacementStatus PLACED
+    cpr_leaf_place $driver $dummies {*}$near_centre
+    utl::report [format "Clock leaves: %s reaches %.1f um, %d registers stay on %s, %d move to %s" \
+      $name [expr {double($far) / $dbu}] [llength $near] [$driver getName] [llength $away] [$buffer getName]]
+    incr split
+  }
+  utl::report "Clock leaves: $split leaf nets split, reaching more than $reach um"
   if {$split > 0} {
     estimate_parasitics -placement
   }

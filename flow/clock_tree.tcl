@@ -50,12 +50,15 @@ $buffer setPlacementStatus PLACED
 # 365.5 ps with a buffer fed from the net above the leaf, still among the latest sinks, and at
 # 332.0 to 335.1 ps fed from one level higher, about 30 ps ahead of their registers. That costs
 # setup only on the paths into the SRAMs, and gives their inputs hold margin.
+# Where several SRAM buffers would hang on one net, a feed buffer drives them instead (below).
 set registers {}
 foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { lappend registers $inst }
 }
 set used {}
 set sram_buffer [[ord::get_db] findMaster $::env(CPR_CLOCK_SRAM_BUFFER)]
+set plans {}
+set shared [dict create]
 foreach sram_clock $::cpr_sram_clocks {
   set box [$sram_clock getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -90,16 +93,57 @@ foreach sram_clock $::cpr_sram_clocks {
     utl::error FLW 963 "[$parent getName] has no buffer above it for [[$sram_clock getInst] getName]"
   }
   set parent [[$parent_driver findITerm A] getNet]
-  set name "clkbuf_sram_[llength $used]"
+  lappend plans [list $sram_clock $parent $best_net $best_distance]
+  dict lappend shared [$parent getName] $sram_clock
+}
+
+# SRAM buffers that would share one net get one feed buffer of the same kind, fed from the net
+# above it, beside that net's driver. On run r30's tree four SRAM buffers hung on the level-5
+# buffer clkbuf_5_7_0 beside the latest registers' leaves: once routed, its output slew was
+# 33.6 ps against 17 to 22 ps at the levels above, and the SRAM buffers' inputs 60 ps.
+set feeds [dict create]
+set index 0
+foreach plan $plans {
+  lassign $plan sram_clock parent best_net best_distance
+  incr index
+  set source $parent
+  set how "two levels above"
+  if {[llength [dict get $shared [$parent getName]]] > 1} {
+    if {![dict exists $feeds [$parent getName]]} {
+      set parent_driver ""
+      foreach pin [$parent getITerms] {
+        if {[$pin isOutputSignal]} { set parent_driver [$pin getInst] }
+      }
+      if {$parent_driver eq "" || ![string match BUF* [[$parent_driver getMaster] getName]]} {
+        utl::error FLW 964 "[$parent getName] has no buffer above it for the SRAM feed"
+      }
+      set above [[$parent_driver findITerm A] getNet]
+      set feed_name "clkbuf_sram_feed_[expr {[dict size $feeds] + 1}]"
+      set feed [odb::dbInst_create $block $sram_buffer $feed_name]
+      set feed_net [odb::dbNet_create $block "clknet_sram_feed_[expr {[dict size $feeds] + 1}]"]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $above
+      [$feed findITerm Y] connect $feed_net
+      $feed setLocation {*}[$parent_driver getLocation]
+      $feed setPlacementStatus PLACED
+      dict set feeds [$parent getName] $feed_net
+      puts "$feed_name feeds the [llength [dict get $shared [$parent getName]]] SRAM buffers that\
+ [$parent getName] would drive, from [$above getName]"
+    }
+    set source [dict get $feeds [$parent getName]]
+    set how "by a feed buffer, three levels above"
+  }
+  set name "clkbuf_sram_$index"
   set buffer [odb::dbInst_create $block $sram_buffer $name]
-  set net [odb::dbNet_create $block "clknet_sram_[llength $used]"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $sram_clock connect $net
   # At the pin, on the macro's left edge; legalisation moves it out of the macro's halo
+  set box [$sram_clock getBBox]
   $buffer setLocation [expr {[$box xMin] - [$sram_buffer getWidth]}] [$box yMin]
   $buffer setPlacementStatus PLACED
-  puts "[[$sram_clock getInst] getName] clk on $name, fed from [$parent getName] two levels above\
+  puts "[[$sram_clock getInst] getName] clk on $name, fed from [$source getName] $how\
  the leaf [$best_net getName], [expr {$best_distance / 1000.0}] um from its register"
 }

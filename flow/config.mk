@@ -107,6 +107,11 @@ export CPR_CLOCK_LEAF_SLEW = 42
 # to that centre: run r29's leaf of u_fwd.g_fifo[12] lay 24 to 27 um from its nine registers and
 # read 89.4 ps of clock slew at TT once routed, against an estimate of 33.9 ps at SS.
 export CPR_CLOCK_LEAF_OFFSET = 10
+# then splits each leaf net with a register more than this many um from its buffer into two
+# groups: run r30's latest registers lay 28 um from their leaf buffer and came 11.5 ps after its
+# output once routed at SS, against 3.6 ps estimated, and its leaf of u_fwd.g_fifo[13], reaching
+# 28.7 um, read 58.9 ps of clock slew at TT against the 60 ps limit.
+export CPR_CLOCK_LEAF_REACH = 20
 # The tree is SLVT, since it must reach the far corner from the south-west pin within the
 # insertion budget; it is about 3 % of the cells. The clock gates sit on a tree of their own
 # (the macro tree), clustered tightly so that its leaf wires stay short.
