@@ -17,14 +17,18 @@ times on each machine are in ``runs/README.rst``.
    The floorplan takes the fixed footprint of ``flow/config.mk`` and stops
    when the synthesized area is more than a point from the planned
    utilization (``flow/outline.tcl``). After the tree builder,
-   ``flow/post_cts.tcl`` gives each SRAM clock pin a buffer of its own
+   ``flow/post_cts.tcl`` gives each SRAM clock pin a buffer of its own, with
+   one feed buffer for the SRAM buffers that would share a net
    (``flow/clock_tree.tcl``), moves each leaf buffer that lies more than
    10 um from the centre of its registers to that centre and splits leaf nets
-   with a high estimated clock slew (``flow/clock_leaves.tcl``), removes the builder's delay buffers and
-   register root buffer where the latest clock arrival does not rise, rebuilds
-   the trees of the latest clock gates as one level of leaves where that
-   brings their registers earlier (``flow/clock_trim.tcl``), reorders the scan
-   chains by clock leaf and repairs setup and hold.
+   with a high estimated clock slew (``flow/clock_leaves.tcl``), removes the
+   builder's delay buffers and register root buffer where the latest clock
+   arrival does not rise, rebuilds the trees of the latest clock gates as one
+   level of leaves where that brings their registers earlier
+   (``flow/clock_trim.tcl``), splits each remaining leaf net that reaches a
+   register more than 20 um from its buffer into two groups
+   (``flow/clock_leaves.tcl``), reorders the scan chains by clock leaf and
+   repairs setup and hold.
 2. ``make eco``: the ECO stage on the routed database (``flow/eco.tcl``). It
    first renames each net that shares its name with an instance
    (``flow/eco_names.tcl``), since the parasitics reader cannot find such a

@@ -174,21 +174,65 @@ proc cpr_clock_leaves {limit} {
   }
 }
 
+# Register clock pins below a clock net, through buffers and clock gates
+proc cpr_leaf_registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend pins $iterm }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return $pins
+}
+
+# Earliest and latest estimated arrival over register clock pins (odb terms, found in the map
+# from odb terms to timing pins)
+proc cpr_leaf_span {iterms pins} {
+  set early 1e9
+  set late -1e9
+  foreach iterm $iterms {
+    set arrival [get_property [dict get $pins $iterm] arrival_max_rise]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  return [list $early $late]
+}
+
 # Splits each leaf net with a register more than reach um from its buffer in two groups, by
 # two-means on the registers' locations seeded with the two registers farthest apart. The group
 # nearer the buffer keeps it, and the buffer moves to that group's centre with its dummy loads;
 # a second buffer of the same kind, fed from the same net, drives the other group from its
-# centre.
+# centre. The new buffer loads the net above the leaf, and its wire can slow every register
+# below that net, so the splits are judged by that net, all splits under one net together: they
+# stay where the latest estimated arrival of the registers below it does not rise and their
+# earliest stays within the block's earliest arrival; elsewhere they are undone.
 proc cpr_leaf_reach {reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$reach * $dbu}]
   set nets [dict create]
+  set block_early 1e9
+  set pins [dict create]
   foreach pin [all_registers -clock_pins] {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     dict set nets [$net getName] $net
+    dict set pins [sta::sta_to_db_pin $pin] $pin
+    set block_early [expr {min($block_early, [get_property $pin arrival_max_rise])}]
   }
-  set split 0
+  # Each split: parent net name, then what undoes it
+  set splits [dict create]
+  set before [dict create]
+  set plans {}
   dict for {name net} $nets {
     set parts [cpr_leaf_parts $net]
     if {![llength $parts]} { continue }
@@ -240,11 +284,20 @@ proc cpr_leaf_reach {reach} {
       lassign [list $away $near] near away
       lassign [list $away_centre $near_centre] near_centre away_centre
     }
+    set parent [[$driver findITerm A] getNet]
+    if {![dict exists $before [$parent getName]]} {
+      dict set before [$parent getName] [cpr_leaf_span [cpr_leaf_registers_below $parent] $pins]
+    }
+    lappend plans [list $name $net $driver $sinks $dummies $dx $dy $parent $near $away $near_centre $away_centre $far]
+  }
+  # Then every split at once, before the estimates change
+  foreach plan $plans {
+    lassign $plan name net driver sinks dummies dx dy parent near away near_centre away_centre far
     set buffer [odb::dbInst_create $block [$driver getMaster] "${name}_reach"]
     set new_net [odb::dbNet_create $block "${name}_reach"]
     $new_net setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} { $new_net setNonDefaultRule [$net getNonDefaultRule] }
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $new_net
     foreach iterm $away {
       $iterm disconnect
@@ -253,14 +306,42 @@ proc cpr_leaf_reach {reach} {
     $buffer setLocation {*}$away_centre
     $buffer setPlacementStatus PLACED
     cpr_leaf_place $driver $dummies {*}$near_centre
-    utl::report [format "Clock leaves: %s reaches %.1f um, %d registers stay on %s, %d move to %s" \
-      $name [expr {double($far) / $dbu}] [llength $near] [$driver getName] [llength $away] [$buffer getName]]
-    incr split
+    dict lappend splits [$parent getName] [list $name $net $driver $dummies $dx $dy $buffer $new_net $away \
+      [expr {double($far) / $dbu}] [llength $near]]
   }
-  utl::report "Clock leaves: $split leaf nets split, reaching more than $reach um"
-  if {$split > 0} {
-    estimate_parasitics -placement
+  if {![dict size $splits]} {
+    utl::report "Clock leaves: no leaf net reaches more than $reach um"
+    return
   }
+  estimate_parasitics -placement
+  set kept 0
+  set undone 0
+  dict for {parent_name entries} $splits {
+    lassign [dict get $before $parent_name] early_before late_before
+    lassign [cpr_leaf_span [cpr_leaf_registers_below [$block findNet $parent_name]] $pins] early_after late_after
+    set keep [expr {$late_after <= $late_before && $early_after >= $block_early}]
+    foreach entry $entries {
+      lassign $entry name net driver dummies dx dy buffer new_net away far stay
+      if {$keep} {
+        utl::report [format "Clock leaves: %s reaches %.1f um, %d registers stay on %s, %d move to %s" \
+          $name $far $stay [$driver getName] [llength $away] [$buffer getName]]
+        incr kept
+      } else {
+        foreach iterm $away {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+        cpr_leaf_place $driver $dummies $dx $dy
+        utl::report [format "Clock leaves: %s reaches %.1f um, left whole (below %s: latest %.1f -> %.1f ps, earliest %.1f -> %.1f ps)" \
+          $name $far $parent_name $late_before $late_after $early_before $early_after]
+        incr undone
+      }
+    }
+  }
+  utl::report "Clock leaves: $kept leaf nets split, reaching more than $reach um; $undone left whole"
+  estimate_parasitics -placement
 }
 
 cpr_leaf_offsets $::env(CPR_CLOCK_LEAF_OFFSET)
