@@ -244,13 +244,11 @@ Size and outline
 ----------------
 
 The requirements estimated about 50,000 placed cells. The RTL synthesizes
-flat to 118,784 cells (runs r26 and r27), and the closed block of run r27
-holds 124,049 cells other than taps and fill. Release 1.1's RTL, with four-slot transform
-buffers, gave 115,865 (run r11), and its routed block holds 120,999 cells
-other than taps, fill and decaps (run r25). The sign-off command's own size
-check, at most 150,000 cells with buffers and ties aside, passed at 108,390 on
-that RTL (run r11). The estimate stays an open item, and this section shows where the
-cells go and why the block needs them at four lanes.
+flat to 118,784 cells, and the closed block of release 1.2 (run r31) holds
+123,383 cells other than taps and fill. The sign-off command's own size
+check, at most 150,000 cells, passed on it. The estimate stays an open item,
+and this section shows where the cells go and why the block needs them at
+four lanes.
 
 The first synthesis gave 151,850 cells (run r01), 2.5 times the planned
 60,000. Most of the excess was in the two transform passes, which had built
@@ -554,57 +552,66 @@ points, takes the other 0.6 % (4.2 mV). The chip's part is a short path on
 thick metal from bump rows 50 um apart, but it carries the current of
 everything under those bumps, so it gets more than the 3.0 mV that release
 1.0 left it. The block's part is below release 1.0's own drop (11.0 mV on
-VDD). With the M5 pairs release 1.1 reads 8.62 mV (1.23 %) on VDD and 7.43 mV
-(1.06 %) on VSS (run r25), which leaves the block about 1.2 mV of its share for
-changes of activity or placement. Main's RTL reads 8.25 mV (1.18 %) on VDD and
-7.38 mV (1.05 %) on VSS in the closed block of run r27.
+VDD). With the M5 pairs the closed block of release 1.2 reads 8.52 mV (1.22 %) on
+VDD and 7.13 mV (1.02 %) on VSS (run r31, sign-off), which leaves the block
+1.3 mV of its share for changes of activity or placement.
 
 The clock enters at the south-west corner and must reach the far east and
-north with at most 350 ps of insertion and 80 ps of skew. A BUFx24 at the pin
-drives the wire to the tree, and the tree builder buffers that wire on its way
-to the root at the middle of the sinks. Below the root there are two trees.
-The register tree has about seven binary levels of BUFx12 and BUFx24, with
-clusters of about 30 registers on each leaf. The 263 clock gates sit on a tree
-of their own, clustered eight to a leaf within 20 um so that its leaf wires
-stay short, and each gate has a small tree below it. The builder balances the
-two on its own delay model, with a root buffer of their own ahead of the
-ungated registers and delay buffers over the gates' tree. After routing, the
-registers below that padding came latest (run r26), so the flow removes it
-wherever the estimated latest arrival does not rise and the skew stays within
-65 ps, enlarging the driver that takes a removed buffer's loads when the
-removal slows it (``flow/clock_trim.tcl``), and before that moves each leaf
-buffer that lies more than 10 um from the centre of its registers to that
-centre, with the builder's dummy loads on its net, and splits leaf nets whose
-estimated slew is high, which were the u_fwd gates' long leaves
-(``flow/clock_leaves.tcl``). A leaf buffer left 24 to 27 um from its nine
-registers read 89.4 ps of clock slew at TT once routed (run r29), against
-33.9 ps estimated at SS with the clock wires on M5, where the routed net had
-16.2 fF of wire against 8.8 fF estimated, with all nine registers behind it. Below each gate the builder builds a binary tree:
-13 buffers in three levels for the 64 registers of a ``u_itx_row.storage``
-half gate, and those registers were the latest of run r27 after the SRAMs.
-Where a gate's registers lie within 10 ps of the latest estimated arrival, the
-flow rebuilds its tree as one level, the gate driving a BUFx12 for each group
-of at most 16 registers, or failing that removes the tree's root buffer, and
-keeps either only where the gate's registers come earlier
-(``flow/clock_trim.tcl``). Clock buffers and gates are SLVT, about 3 % of the
-cells. The SRAM clock pins are taken off the clock net before the tree is
-built, because the builder would clock them well ahead of the registers. Each
-then gets a BUFx24 of its own at its pin, fed from the register tree two
-levels above the leaf of the nearest register that no gate drives
-(``flow/clock_tree.tcl``). An SRAM clock pin takes 25 fF: hung on a register
-leaf, as in run r27, it made that leaf the slowest of the tree, and a buffer
-fed one level lower still left the SRAMs among the latest sinks on the
-estimates. So the SRAMs are clocked about 30 ps ahead of the registers around
-them, which costs setup only on the paths into them and gives their inputs
-hold margin. The clock wires are estimated on M5 and routed on M4 to M7, with the
-tree builder's double-spacing rule on the nets near the root. The trunk, from
-the buffer at the pin through the buffer that the builder puts on its wire to
-the root's net, about 215 um, is made after the builder has given its rule, so
-it takes a rule of its own before global routing (``flow/trunk_ndr.tcl``):
-quadruple spacing on M4 to M7, two free tracks on each side. On the default
-rule a signal routed on the next track cost every clock pin about 5 ps (run
-r24). A wider trunk would also lower its resistance, but M4 to M7 allow no
-width between 1x and 5x, and a 2x rule left rectangle-only markers in a trial.
+north with at most 350 ps of insertion and 80 ps of skew, and with at most
+60 ps of clock slew at any register at TT. Clock buffers and gates are SLVT,
+about 3 % of the cells.
+
+A BUFx24 at the pin drives the trunk, and the tree builder buffers the trunk
+once on its way to the root at the middle of the sinks. The trunk, about
+215 um from the pin buffer to the root's net, has a wiring rule of its own,
+quadruple spacing on M4 to M7 with two free tracks on each side
+(``flow/trunk_ndr.tcl``), because a signal routed on the next track costs
+every clock pin about 5 ps. A wider trunk would also lower its resistance, but
+M4 to M7 allow no width between 1x and 5x. The nets near the root take the
+builder's double-spacing rule. The pin buffer and the trunk, mostly the
+resistance of the trunk's two long nets, are the largest single part of the
+insertion (figures below).
+
+Below the root there are two trees. The register tree has about seven binary
+levels of BUFx12 and BUFx24 down to leaves of about ten registers. The 263
+clock gates sit on a tree of their own, clustered eight to a leaf within
+20 um so that its leaf wires stay short, and each gate has a small tree below
+it. The builder balances the two on its own delay model, with a root buffer
+of their own ahead of the ungated registers and delay buffers over the gates'
+tree, and every register below that padding comes later by its delay. So the
+flow removes each such buffer wherever the estimated latest arrival does not
+rise and the skew stays within 65 ps, enlarging the driver that takes the
+removed buffer's loads where that is needed (``flow/clock_trim.tcl``). Below
+each gate the builder builds a binary tree, 13 buffers in three levels for the
+64 registers of a ``u_itx_row.storage`` half gate. Where a gate's registers
+lie within 10 ps of the latest estimated arrival, the flow rebuilds its tree
+as one level, the gate driving a BUFx12 for each group of at most 16
+registers, or failing that removes the tree's root buffer, and keeps either
+only where the gate's registers come earlier.
+
+The tree stage estimates clock wires on M5, but a routed leaf net runs on the
+lower layers with more resistance, and its wire can take three times the
+estimated delay and slew. So the flow also shapes the leaves
+(``flow/clock_leaves.tcl``). Before the trim, each leaf buffer that lies more
+than 10 um from the centre of its registers moves to that centre with the
+builder's dummy loads, and each leaf net whose estimated slew at SS exceeds
+42 ps is split in two. After the trim, each leaf net that reaches a register
+more than 20 um from its buffer is split into two groups of nearby registers,
+each with a buffer at its centre. A split buffer loads the net above the leaf,
+so the splits are kept only where the registers below that net come no later
+on the estimates.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the builder would clock them well ahead of the registers. Each then
+gets a BUFx24 of its own at its pin, fed from the register tree two levels
+above the leaf of the nearest register that no gate drives
+(``flow/clock_tree.tcl``). An SRAM clock pin takes 25 fF, as much as a dozen
+registers with their wire, and on a register leaf it would make that leaf the
+slowest of the tree. Where several SRAM buffers would hang on one net, one
+feed buffer, a BUFx24 beside that net's driver and fed from the net above it,
+drives them instead, so that the registers' branch keeps its own load: on this
+floorplan that gives two feed buffers, each for four of the eight SRAMs. The SRAMs are clocked ahead of the registers around them, which costs
+setup only on the paths into them and gives their inputs hold margin.
 
 Insertion is measured from the block's ``clk`` pin. It is the latest arrival
 of the rising edge at any register or SRAM clock pin, at SS with the 5 % late
@@ -613,36 +620,14 @@ That arrival is the delay of the chip's driver, which the SDC models with
 ``set_driving_cell`` and which belongs to the chip's tree (about 6 ps). Skew
 is the latest less the earliest of the same arrivals.
 
-After routing (run r11) the registers and SRAM clock pins lie between 318.2
-and 366.1 ps from the pin at SS with extracted parasitics (324.1 to 372.0 ps
-with the driver), a skew of 47.9 ps. Insertion is 16 ps over its target, and
-the latest sink is an SRAM clock pin on a register leaf. The far corner is
-about 430 um of wire from the pin, the trunk from the pin to the root alone
-takes about 100 ps, and six levels of about 28 ps each come below the root.
-Runs r08 and r14 compare the trees that were tried.
-
-In run r13, with the scan chains reordered by clock leaf, the sinks lie
-between 304.5 and 347.7 ps from the pin (skew 43.2 ps), and the latest is a
-register. The tree of r14 (a buffer of its own for each SRAM clock pin, clock
-nets on M5 to M7 with a wide trunk) gained about 6 ps at global routing but
-was not routed in detail, so the flow keeps the tree that r13 signed off.
-With the trunk rule, release 1.1 (run r25) has its sinks between 304.7 and
-346.0 ps from the pin (352.1 ps with the driver), a skew of 41.3 ps. Main's
-RTL, with the clock trim and leaf split, has its sinks between 299.1 and
-354.8 ps from the pin (360.9 ps with the driver), a skew of 55.7 ps, in the
-closed block of run r27; the latest sink is the clock pin of the SRAM
-``u_pbuf.g_macro[1]``, and the limit is missed by 4.8 ps. With the SRAM clock
-buffers and the one-level gate trees (run r29) the sinks lie between 300.5
-and 350.7 ps from the pin (356.8 ps with the driver), a skew of 50.2 ps; the
-SRAMs come between 300.4 and 316.3 ps, the latest sinks are ungated registers
-beside the SRAM columns, and the limit is missed by 0.7 ps. In r29 one leaf
-below a ``u_fwd`` gate, 24 to 27 um from its nine registers, routed to a
-clock slew of 89.4 ps at TT against at most 60. With each leaf buffer moved
-to its registers (run r30) the worst clock slew at TT is 58.9 ps, on a
-``u_fwd`` leaf whose six registers spread 25.6 um from their centre, and the
-sinks lie between 303.4 and 360.9 ps from the pin (367.0 ps with the driver),
-a skew of 57.5 ps, latest ``u_fwd_blend.out_pred[31]``: 10.9 ps over the
-limit.
+In the layout handed off, release 1.2 (run r31), the registers and SRAM clock
+pins of the recovered block lie between 302.9 and 346.4 ps from the pin at SS
+with extracted parasitics (352.5 ps with the driver), a skew of 43.4 ps. The
+latest sink is the register
+``u_itx_row.storage[4].storage_half[1].stored[48]``, and the SRAM clock pins
+come between 310.1 and 311.9 ps. The pin buffer, the trunk and the register
+tree's root buffer take 114.6 ps of it. The worst clock slew at TT is 57.5 ps
+(sign-off).
 
 Timing
 ------

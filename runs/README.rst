@@ -152,6 +152,14 @@ r30   6680d41    routed, ECO,     +2.7      0         6.8                 0     
       95e8331    signoff run
 r30   6680d41    Vt recovery,     +2.8      0         7.0                 0     18,179     123,402
       95e8331    signoff run
+r31   6680d41    global route,    +0.5      0         15.0    0                 not read   not read
+      e65a206    repaired
+r31   6680d41    detailed route,                                          0
+      e65a206    seven passes
+r31   6680d41    routed, ECO,     +3.2      0         2.6                 0     18,182     123,383
+      e65a206    signoff run
+r31   6680d41    Vt recovery,     +3.3      0         2.7                 0     18,182     123,383
+      e65a206    signoff run
 ===== ========== ================ ========= ========= ======= =========== ===== ========== =========
 
 The overflow is the global placer's final routing overflow, except in the
@@ -167,7 +175,7 @@ placement and has its own table.
 
 Records: ``r01.rst`` to ``r15.rst``, ``r17.rst``, ``r18.rst``, ``r20.rst``,
 ``r22.rst`` (which also records r21), ``r23.rst`` (which also records
-r24), ``r25.rst``, ``r26.rst``, ``r27.rst``, ``r28.rst``, ``r29.rst`` and ``r30.rst``; run r16
+r24), ``r25.rst``, ``r26.rst``, ``r27.rst``, ``r28.rst``, ``r29.rst``, ``r30.rst`` and ``r31.rst``; run r16
 was lost with its machine in detailed routing (``r17.rst``), and run r19, a clean build
 of 2bc10fc, was stopped in global routing when its session ended and has no record. Runs r10, r11 and r13 are built from a
 clean checkout, r10 with the flow of 6446b49, r11 with that of dedac28 and
@@ -210,17 +218,21 @@ stage on r27's placement and was lost with its machine while the router of its
 ECO stage ran. Run r29 is a clean build of r28's flow (78435e1) on a new
 machine, with its ECO stage and sign-off at 19c9102. Run r30 is a clean
 build of 0f20afb, which moves leaf buffers to their registers, on a new
-machine, with its ECO stage and sign-off at 95e8331.
+machine, with its ECO stage and sign-off at 95e8331. Run r31 builds e65a206, which
+gives the SRAM clock buffers feed buffers and splits leaves that reach far,
+from the tree stage on, on r30's synthesis, floorplan and placement, whose
+inputs are unchanged; its ``make signoff`` ended with every verdict passing,
+and it is release 1.2.
 
 The layout picture ``placed.png`` is made by ``scripts/picture.tcl`` and
-``scripts/picture.py`` from r27's closed block after its ECO stage
+``scripts/picture.py`` from r31's closed block after its ECO stage
 (``6_final.odb``). It colours the cells by unit,
 with a legend. Flat synthesis keeps the unit names on flip-flops and clock
 gates only, so each other gate takes the unit that first reaches it over
 signal nets of at most 64 sinks. The clock tree's buffers and gates are drawn
-black, and an arrow marks the ``clk`` port. Of 124,049 drawn cells other than
+black, and an arrow marks the ``clk`` port. Of 123,383 drawn cells other than
 the SRAMs, 7 that no unit reaches that way stay grey. ``routed.png``, drawn by
-``scripts/gds_picture.py`` with the kit's layer colours, is r22's recovered
+``scripts/gds_picture.py`` with the kit's layer colours, is r31's recovered
 block with layers M2 to M7. ``r23-drop-r22.png`` and ``r23-drop-new.png`` are
 M1 drop maps drawn by ``scripts/ir_breakdown.py`` (``r23.rst``).
 
@@ -234,6 +246,9 @@ cores, 48,330 MB):
 run                  machine            time                       detailed     router peak, lowest
                                                                    routing      available
 ==================== ================== ========================== ============ ====================
+r31, e65a206         AMD EPYC, no swap  4 h 50 min from the tree   2 h 26 min   35,357 MB, 12,354 MB
+                                        stage on, on r30's
+                                        placement
 r30, 0f20afb and     AMD EPYC, no swap  5 h 22 min, leaving out    2 h 32 min   36,213 MB, 11,682 MB
 95e8331                                 the ECO's stopped first
                                         start (16 min)
@@ -270,4 +285,5 @@ of r26, where the machine's available memory fell to 2,896 MB, 21 minutes
 (15:39 to 16:00) on 852f33b beside the placement and tree stage of r27, and
 22 minutes (17:42 to 18:04) on b1d8d59 beside r27's global routing, and
 18 minutes (1,050 s) on 8a36c4d beside r27's ECO stage and the start of its
-sign-off.
+sign-off, and 16 minutes (04:18 to 04:34) on e65a206 at a lower priority
+beside r31's global routing.

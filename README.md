@@ -10,8 +10,8 @@ eight `fakeram_256x64` SRAMs.
 
 ![placed cells by unit](runs/placed.png)
 
-The picture shows the placed cells of main's RTL in the closed block of run
-r27 (after its ECO stage), coloured by unit: 124,049 cells other than taps and
+The picture shows the placed cells of release 1.2, the closed block of run
+r31 (after its ECO stage), coloured by unit: 123,383 cells other than taps and
 fill, and the eight SRAMs. The SRAMs form a 4 x 2 array on the south edge,
 with the prediction buffer and the forward mask in the channels between their
 columns. The clock tree's buffers and gates are black, and the clock enters
@@ -25,33 +25,37 @@ for the chip team in `doc/integration.rst`, and the build and its checks in
 
 ## Targets and measured results
 
-Main's RTL (6680d41) keeps the full rate on streams that change transform
-size between blocks, which release 1.1 (94bb7a4, run r25) does not. Run r27
-builds it with `make signoff THREADS=14 SIGNOFF_ARGS=--record` in one clone
-and build folder: synthesis to routing from 75964d6 and 013a887, the ECO stage
-and sign-off from 8a36c4d (`runs/r27.rst`). Figures are those of r27's closed
-block, `cpr`, unless the recovered one, `cpr_vt`, is named.
+Release 1.2 is run r31 (`runs/r31.rst`): `make route THREADS=14` and then
+`make signoff THREADS=14 SIGNOFF_ARGS=--record` at e65a206, in one clone and
+build folder. Its clock tree stage and every stage after it ran at e65a206;
+synthesis, floorplan and placement were taken from the build of run r30 at
+0f20afb, whose inputs (the RTL, the constraints, the scripts of those stages
+and the `flow/config.mk` settings they read) are the same at e65a206.
+811839f adds the figures that both levels' sign-off runs recorded
+(`runs/signoff.csv`), the pictures and the pending list; later commits change
+documents and run records only. Figures are those of the closed block, `cpr`,
+unless the recovered one, `cpr_vt`, is named.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run, check |
 |---|---|---|---|
-| sustained rate, `block64_cycles` | at most 1,024 | 1,024 on nine 64x64 blocks whose transform size alternates, behind one 8x8 block, on the RTL and on r27's routed netlist (release 1.1: 1,034 on that stream) | bench `test=workload`, r27 sign-off |
+| sustained rate, `block64_cycles` | at most 1,024 | 1,024 on nine 64x64 blocks whose transform size alternates, behind one 8x8 block, on the RTL and on the routed netlist | r31, sign-off, bench `test=workload` |
 | `block64_interval` (raw, with the header beat) | at least 1,025 by construction | 1,025 | as above |
-| 8x8 blocks at a 384-cycle return | no prediction-port stall | none, and 17 cycles a block with alternating transform sizes (release 1.1: 20) | bench `test=b2b8`, `test=alternating`, r27 sign-off |
-| 8x8 latency, `tx8_latency` | at most 40 cycles | 40 | bench `test=latency`, r27 sign-off |
-| setup at SS, 943 ps | no negative slack | +5.3 ps | r27, sign-off, 8a36c4d |
-| hold at SS and FF | no negative slack | +6.2 ps at FF | r27, sign-off, 8a36c4d |
-| slew, capacitance | Liberty's limits (0.32 ns) | pass | r27, sign-off, 8a36c4d |
-| clock slew | at most 60 ps | 57.0 ps at TT (r29: **missed**, 89.4 ps on one leaf; r30: 58.9 ps, below) | r27, sign-off, 8a36c4d; r30, sign-off, 95e8331 |
-| clock insertion from the `clk` pin | at most 350 ps | **missed**: 299.1 to 354.8 ps at SS, latest at the clock pin of the SRAM `u_pbuf.g_macro[1]`; best in r29, 300.5 to 350.7 ps; r30, 303.4 to 360.9 ps (`signoff/pending`) | r27, `own_metric.py clock`, 8a36c4d; r29, 19c9102; r30, 95e8331 |
-| clock skew | at most 80 ps | 55.7 ps | r27, `own_metric.py clock`, 8a36c4d |
-| static IR drop | 2 % per rail, the block's share 1.4 % | VDD 1.18 %, VSS 1.05 % | r27, sign-off, 8a36c4d |
-| power on the workload | recorded | 92.4 mW (SRAMs 44.1) | r27, sign-off, 8a36c4d |
-| routing, DRC, LVS | clean | no router marker; DRC clean apart from markers in rules that stock blocks also break; LVS traced metal to cell pins | r27, sign-off, 8a36c4d |
-| SLVT share, RVT share | at most 25 %, at least 30 % | `cpr` 10.1 %, 68.5 %; `cpr_vt` 9.6 %, 84.5 % of cells | r27, `own_metric.py vt`, 8a36c4d |
-| TT leakage | recorded, lower after recovery | `cpr` 1.463 mW, `cpr_vt` 1.412 mW (sign-off) | r27 |
-| `cpr_vt` sign-off | SIGNOFF PASS with the mix met | PASS: setup +5.4 ps, hold +10.2 ps, clock slew 56.4 ps, IR 1.17 % and 1.04 %, 91.7 mW | r27, sign-off, 8a36c4d |
-| placed cells | about 50,000 | 124,049 other than taps and fill (`signoff/pending`) | r27, sign-off, 8a36c4d |
-| outline | die area at most 42,900 um2; fixed footprint 269.244 x 159.300 um, 1.7:1 | die 269.244 x 159.300 um (42,891 um2), core 267.084 x 157.140 um, 57.5 % with the SRAMs | r27, sign-off, 8a36c4d |
+| 8x8 blocks at a 384-cycle return | no prediction-port stall | none, and 17.1 cycles a block with alternating transform sizes, on the RTL and on the routed netlist | r31, sign-off, bench `test=b2b8`, `test=alternating` |
+| 8x8 latency, `tx8_latency` | at most 40 cycles | 40 | r31, sign-off, bench `test=latency` |
+| setup at SS, 943 ps | no negative slack | +3.2 ps | r31, sign-off |
+| hold at SS and FF | no negative slack | +2.6 ps at FF | r31, sign-off |
+| slew, capacitance | Liberty's limits (0.32 ns) | pass | r31, sign-off |
+| clock slew | at most 60 ps | 57.9 ps at TT | r31, sign-off |
+| clock insertion from the `clk` pin | at most 350 ps | 303.0 to 346.4 ps at SS (352.5 ps with the chip's driver), latest `u_itx_row.storage[4].storage_half[1].stored[48]` | r31, `own_metric.py clock` |
+| clock skew | at most 80 ps | 43.5 ps | r31, `own_metric.py clock` |
+| static IR drop | 2 % per rail, the block's share 1.4 % | VDD 1.22 %, VSS 1.02 % | r31, sign-off |
+| power on the workload | recorded | 92.4 mW (SRAMs 44.1) | r31, sign-off |
+| routing, DRC, LVS | clean | no router marker; DRC clean apart from markers in rules that stock blocks also break; LVS traced metal to cell pins | r31, sign-off |
+| SLVT share, RVT share | at most 25 %, at least 30 % | `cpr` 10.2 %, 68.3 %; `cpr_vt` 9.7 %, 84.5 % of cells | r31, `own_metric.py vt` |
+| TT leakage | recorded, lower after recovery | `cpr` 1.428 mW, `cpr_vt` 1.377 mW | r31, sign-off |
+| `cpr_vt` sign-off | SIGNOFF PASS with the mix met | PASS: setup +3.3 ps, hold +2.7 ps, clock slew 57.5 ps, IR 1.21 % and 1.01 %, 91.7 mW; insertion 302.9 to 346.4 ps, skew 43.4 ps | r31, sign-off, `own_metric.py clock` |
+| placed cells | about 50,000 | 123,383 other than taps and fill (`signoff/pending`) | r31, sign-off |
+| outline | die area at most 42,900 um2; fixed footprint 269.244 x 159.300 um, 1.7:1 | die 269.244 x 159.300 um (42,891 um2), core 267.084 x 157.140 um, 57.1 % with the SRAMs | r31, sign-off |
 
 The 128-bit prediction port carries exactly four pixels a beat, and the in-band
 header of each packet takes one more beat. A 64x64 block therefore needs at
@@ -60,86 +64,53 @@ that interval less the header beat.
 
 ## Status
 
-Release 1.1 (94bb7a4) is signed off on both levels (run r25, `runs/r25.rst`)
-and stays the signed-off hand-off. It misses the sustained rate on streams that change transform size between
-blocks: its transpose and reorder buffers had four slots each, too few to hold
-4x4 transform blocks for the 16 cycles longer that an 8x8 transform block takes
-to turn around. Main's RTL (6680d41) puts a 4x4 transform block in half a slot
-of both buffers and gives the reorder buffer six slots (`doc/plan.rst`,
-section Transform buffers).
-
-Run r27 (synthesis to routing at 75964d6 and 013a887, ECO stage and sign-off
-at 8a36c4d) is the last layout of main's RTL to pass sign-off
-(`runs/r27.rst`). Its closed block `cpr` ended SIGNOFF PASS, with the figures
-above and these from its run:
+Release 1.2 (run r31) is signed off on both levels: the closed block `cpr`
+and its Vt-recovered database `cpr_vt` each ended SIGNOFF PASS, and every
+check of our own passed on both, so `make signoff` ended with exit status 0.
+`make release` was started on this build at 811839f; its result is not in
+this record yet. Release 1.2 is the hand-off, and `doc/integration.rst`
+describes it. It keeps the full rate on streams that change transform size
+between blocks: the transform's transpose and reorder buffers hold a 4x4
+transform block in half a slot, and the reorder buffer has six slots
+(`doc/plan.rst`, section Transform buffers). From its run:
 
 - synthesis 118,784 cells; floorplan at the fixed footprint, with the
   synthesized area at 54.2 % of the core (plan 54 %);
-- global routing with no overflow; detailed routing with no marker after seven
-  passes (3 h 41 min on 14 threads, peak 36.7 GB);
-- the ECO stage: setup at -7.66 ps and hold at -0.72 ps on the extracted
-  routed block, mended by five Vt swaps to SLVT and one flop to RVT, which
-  keep every wire, so the router did not run again (17 minutes);
-- sign-off of `cpr`: 27 checks passed in 27.5 minutes (peak 11.3 GB), among
-  them LVS, equivalence, gate-level simulation of every bench run on the
-  routed netlist, DRC, IR drop and the die-area goal (42,891 um2);
-- our own checks on `cpr`: scan passed (eight chains of 2,409 or 2,410 flops
-  shifted with no mismatch), the clock check failed (below).
-
-Our utilization check held `cpr` at 57.5 % within the floorplan's 52 to
-62 %, and our vt check read SLVT on 10.1 % and RVT on 68.5 % of the cells.
-The Vt recovery moved 20,459 cells to a slower Vt with setup at +5.36 ps, and
-`cpr_vt` ended SIGNOFF PASS with 28 checks passed (1,975 s, peak 13.3 GB).
-Both levels recorded their figures in `runs/signoff.csv`. Our own checks of
-`cpr_vt`: scan, vt (SLVT 9.6 %, RVT 84.5 % of cells) and utilization (57.5 %)
-passed, and the clock check failed with the same figures as on `cpr`.
-`make check-views` passed on the views built from `cpr_vt` in the same build:
-426 port bits in 34 names agree between the abstract, the netlist and both
-Liberty models. Each model is written in a session with its corner alone; the
-first clock-to-`lvl_ready` entry reads 558 ps in the SS model and 375 ps in
-the FF one.
+- the clock tree stage moved 87 leaf buffers to their registers, gave the
+  SRAM clock buffers two feed buffers and split 9 leaf nets that reached
+  registers over 20 um away; repair then added 1,419 hold buffers;
+- global routing with no overflow (935,516 um); detailed routing with no
+  marker after seven passes (2 h 26 min on 14 threads, peak 35.4 GB);
+- the ECO stage: setup at -22.84 ps and hold at +5.46 ps on the extracted
+  routed block, mended by 33 Vt swaps to +3.18 ps, which keep every wire, so
+  the router did not run again;
+- sign-off of `cpr`: 27 checks passed, among them LVS, equivalence,
+  gate-level simulation of every bench run on the routed netlist, DRC, IR drop
+  and the die-area goal (42,891 um2); of `cpr_vt`, 28 checks;
+- our own checks on both levels: scan (eight chains of 2,409 or 2,410 flops
+  shifted with no mismatch), clock, vt and utilization passed, and the reset
+  check passed on the RTL; `make check-views` passed on the views built from
+  `cpr_vt` (426 port bits in 34 names agree between the abstract, the netlist
+  and both Liberty models).
 
 Open:
 
-- Run r30 is the latest layout (`runs/r30.rst`): main's flow at 0f20afb,
-  built from a clean checkout through routing, with the ECO stage and
-  sign-off at 95e8331. Its tree stage moves each leaf buffer that lies more
-  than 10 um from the centre of its registers to that centre: r29's clock
-  slew miss (89.4 ps at TT) was on a leaf whose buffer lay 28.5 um from that
-  centre, one of 35 `u_fwd` gate leaves 15 to 38 um from it. `cpr`
-  passed sign-off (SIGNOFF PASS, 27 checks): clock slew 58.9 ps at TT, on
-  a `u_fwd.g_fifo[13]` leaf whose six registers spread 25.6 um, setup
-  +2.7 ps, hold +6.8 ps, IR 1.22 % and 1.01 %. `cpr_vt` passed too
-  (28 checks): clock slew 58.8 ps, setup +2.8 ps, hold +7.0 ps.
-  Our clock check fails on r30 (below), so r30 is not a release either.
-- Clock insertion: **missed** three times, by r26 (360.1 ps from the `clk`
-  pin), r27 (354.8 ps) and r29 (350.7 ps on `cpr`, 350.6 ps on `cpr_vt`,
-  skew 50.2 ps), against at most 350; it stands in `signoff/pending` with
-  r29's figure. r30 reads 303.4 to 360.9 ps (skew 57.5 ps, latest
-  `u_fwd_blend.out_pred[31]`) with a tree stage whose estimates equal
-  r29's; where its 10 ps more arose is not yet analysed. In r29 the latest registers are ungated ones of
-  `u_fwd_blend`, `u_fwd_mask` and `u_pbuf` beside the SRAM columns. The pin
-  buffer and the trunk take 113 ps before the register tree's root, mostly
-  in the resistance of the trunk's two long nets (the platform's M4 to M7
-  allow no width between 1x and 5x); below it come seven buffer levels, all
-  SLVT, and the latest branch's level-5 buffer also drives four of the eight
-  SRAM clock buffers. The SRAM pins came 300.4 to 316.3 ps from the pin.
-  Release 1.1 met the limit by 4.0 ps.
-- Release 1.2 is not released: no layout of main's RTL meets every target,
-  `runs/signoff.csv` holds r27's recorded figures, and `make release-cpr`
-  and `make release-cpr_vt` have not run.
-- The ECO router cannot rework this routed block: with new cells it works
-  over the whole die again, and it stopped on pins without access points
-  (`DRT-1231`) in r26, r27 and r29, in r27 and r29 in its third pass. The
-  ECO stage therefore mends slew by a faster Vt on the driver, setup by Vt
-  swaps without pin swaps, and hold by slower Vt, all of which keep every
-  wire; r29's closed block needed nothing else (59 Vt swaps), nor did r30's
-  (42), once the Vt-only step's one sizing was put back. A miss that
-  needs a new cell would meet the router again.
-- The block is 124,049 placed cells against the requirements' estimate of
+- The block is 123,383 placed cells against the requirements' estimate of
   about 50,000 (`signoff/pending`); the two transform passes take about
   63,500 and the flip-flops 19,275 (`doc/plan.rst`, section Size and outline).
   Sign-off's own size bar (150,000) passed.
+- Clock insertion meets its limit by 3.6 ps from the pin. The latest
+  registers are those of one `u_itx_row.storage` half gate whose tree kept
+  three levels below the gate; the pin buffer, the trunk and the register
+  tree's root buffer take 114.6 ps before any branch.
+- The routed clock slew at TT is 57.9 ps on `cpr` against at most 60, on the
+  trim's one-level `u_itx_row.storage` leaves of up to 16 registers.
+- The ECO router cannot rework this routed block: with new cells it works
+  over the whole die again, and it stopped on pins without access points
+  (`DRT-1231`) in earlier builds. The ECO stage therefore mends slew by a
+  faster Vt on the driver, setup by Vt swaps without pin swaps, and hold by
+  slower Vt, all of which keep every wire. A miss that needs a new cell would
+  meet the router again.
 - The 8x8 latency is exactly at its bound of 40 cycles.
 - The pixel lanes are fixed at 4, the only count that meets the rate and the
   8x8 latency, so the plan's `LANES` parameter is not built (`doc/plan.rst`,
@@ -154,9 +125,11 @@ needs: the sign-off command's lock, design, bench, coverage, mutant and early
 checks, and the flow through global placement with the floorplan check.
 `make signoff` rebuilds both levels from a clean checkout to GDS and signs them
 off, in three and a half to five and a half hours on 15 cores and 48 GB (run r29:
-3 h 21 min; run r30, on a slower machine, 5 h 22 min). `doc/flow.rst` lists the
-stages, our own checks and the other targets. Results go to `build/`, which
-is best made a link to a cache folder.
+3 h 21 min; run r30, on a slower machine, 5 h 22 min; run r31, from the tree
+stage on, 4 h 50 min on r30's machine kind). `make release` then runs the
+release bars of the sign-off command on both levels' databases.
+`doc/flow.rst` lists the stages, our own checks and the other targets.
+Results go to `build/`, which is best made a link to a cache folder.
 
 Tools needed: OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the
