@@ -79,8 +79,10 @@ ports                         dir  bits  layer position (um)
 
 The pin placer chose the order inside each region to shorten the wires, so the
 bits of a bus are not in index order and neighbouring buses interleave. For
-example, ``src_data`` and the southern end of ``pd_data`` share the west edge between 23 and 24 um, and ``rec_data`` and ``nbr_data`` share the east edge between 72 and 84 um. ``lvl_data`` is in the text order of its names (bits
-10 to 19, then 1, then 20 and so on), with bit 0 last. The two groups of the
+example, ``src_data`` and the southern end of ``pd_data`` share the west edge
+between 23 and 24 um, and ``rec_data`` and ``nbr_data`` share the east edge
+between 72 and 84 um. ``lvl_data`` is in the text order of its names (bits 10
+to 19, then 1, then 20 and so on), with bit 0 last. The two groups of the
 north edge sit close to its middle, the residuals just west of it and the
 levels just east. ``pd_last`` and ``lvl_last`` are not read by the block, and
 they ended up next to the north-west and north-east corners. The position of
@@ -115,22 +117,27 @@ modeled driver (BUFx4)         6.1          3.4
 latest, with the driver        352.5        255.4
 ============================== ============ ============
 
-The latest sink is the register ``u_itx_row.storage[4].storage_half[1].stored[48]`` at SS and ``u_pbuf.g_slot[0].data[53]`` at FF, and the earliest ``u_fwd.fifo_head[50]`` at SS and ``u_ingress.g_desc[39].entry[7]`` at FF. The closed block ``cpr`` has the same tree and read 303.0 to
-346.4 ps at SS. The clock check of the project counts from the pin (the plan,
-section Floorplan); the limit of 350 ps is met by 3.6 ps on the recovered
-block and would be missed by 2.5 ps if the modeled driver were counted in.
+The latest sink is the register
+``u_itx_row.storage[4].storage_half[1].stored[48]`` at SS and
+``u_pbuf.g_slot[0].data[53]`` at FF, and the earliest ``u_fwd.fifo_head[50]``
+at SS and ``u_ingress.g_desc[39].entry[7]`` at FF. The closed block ``cpr``
+has the same tree and read 303.0 to 346.4 ps at SS. The clock check of the
+project counts from the pin (the plan, section Floorplan); the limit of 350 ps
+is met by 3.6 ps on the recovered block and would be missed by 2.5 ps if the
+modeled driver were counted in.
 
 The port budgets below count from the mean clock arrival at the registers, so
 the chip clock tree should treat the ``clk`` pin as a sink whose insertion is
 that mean and balance it against the registers that exchange data with the
-block. In late arrivals, as in the table, the mean is 326.2 ps at SS and
-234.4 ps at FF. Sign-off takes the mean of the arrivals midway between early
-and late, over the registers alone, and sets the budgets against the register
-nearest it. That mean is 309.3 ps at SS and 221.8 ps at FF with the driver (sign-off's
-own ``clock_arrival`` figures of the recovered block), or 303.2 ps and 218.4 ps from
-the pin, and it is the one to use where the chip tree is balanced without
-derates. The chip driver on ``clk`` should be no weaker than the modeled
-BUFx4, because a slower edge at the pin adds to all of these figures.
+block. In late arrivals, as in the table, the mean is 326.2 ps at SS and 234.4
+ps at FF. Sign-off takes the mean of the arrivals midway between early and
+late, over the registers alone, and sets the budgets against the register
+nearest it. That mean is 309.3 ps at SS and 221.8 ps at FF with the driver
+(sign-off's own ``clock_arrival`` figures of the recovered block), or 303.2 ps
+and 218.4 ps from the pin, and it is the one to use where the chip tree is
+balanced without derates. The chip driver on ``clk`` should be no weaker than
+the modeled BUFx4, because a slower edge at the pin adds to all of these
+figures.
 
 The Liberty models built from the recovered database carry the tree as
 clock tree paths on ``clk``: 271.1 ps (minimum) and 325.5 ps (maximum) at SS,
@@ -275,13 +282,16 @@ meets the block's share on both levels (sign-off):
 rail   block share  chip share   ``cpr``            ``cpr_vt``         left for the chip
                                                                        (``cpr_vt``)
 ====== ============ ============ ================== ================== ==================
-VDD    9.8 mV       4.2 mV       8.52 mV (1.22 %)   1.21   5.51 mV
-VSS    9.8 mV       4.2 mV       7.13 mV (1.02 %)   1.01   6.92 mV
+VDD    9.8 mV       4.2 mV       8.52 mV (1.22 %)   8.49 mV (1.21 %)   5.51 mV
+VSS    9.8 mV       4.2 mV       7.13 mV (1.02 %)   7.08 mV (1.01 %)   6.92 mV
 ====== ============ ============ ================== ================== ==================
 
-The worst points of ``cpr_vt`` are ``clkbuf_sram_4`` at (162.4, 42.9) um on VDD and ``FILLER_158_2107`` at (114.9, 43.7) um on VSS. The M5 pairs at the ends of the rails next to the SRAM columns
-(the specification, section Floorplan) are there because the worst drop sits
-in those channels. Drops add down the hierarchy, so the block's figures hold
+The worst points of ``cpr_vt`` are the SRAM clock buffer ``clkbuf_sram_4``
+at (162.4, 42.9) um on VDD and a filler cell at (114.9, 43.7) um on VSS, in
+the channels between the SRAM columns at x = 153 to 163 um and 106 to 116 um.
+The M5 pairs at the ends of the rails next to the SRAM columns (the
+specification, section Floorplan) are there because the worst drop sits in
+those channels. Drops add down the hierarchy, so the block's figures hold
 only for feeds at least this dense and at these rows. If the bump rows of the
 chip fall elsewhere over the block, the feed points must be moved and the
 analysis rerun.

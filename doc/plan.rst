@@ -532,11 +532,11 @@ at x = 106 to 116 um and the east end of the rows west of the array. They take
 rebuilt just before global routing, not at the floorplan. The routability-driven
 placer estimates congestion with the grid in place, and with the pairs there it
 found another placement, whose clock tree missed the insertion limit by
-8.6 ps (run r23). Put in before global routing, the pairs keep release
-1.0.1's placement and tree. In run r24 the tree's routes then lost 4 to 6 ps,
-all of it at the clock trunk, where a signal net was routed on the next track;
-the trunk now has a wiring rule of its own (section Clock), and release 1.1
-(run r25) meets the insertion limit with the pairs.
+8.6 ps (run r23). Put in before global routing, the pairs leave the placement
+and the tree as the grid without them gives them. They move signal routes,
+though, and a signal net routed on the track next to the clock trunk cost
+every clock pin 4 to 6 ps (run r24), so the trunk has a wiring rule of its own
+(below).
 
 The M1 and M2 rails overlap along their whole length and are joined by a V1
 cut every 0.54 um. At the grid builder's default, a cut every 0.036 um, the
@@ -610,8 +610,9 @@ registers with their wire, and on a register leaf it would make that leaf the
 slowest of the tree. Where several SRAM buffers would hang on one net, one
 feed buffer, a BUFx24 beside that net's driver and fed from the net above it,
 drives them instead, so that the registers' branch keeps its own load: on this
-floorplan that gives two feed buffers, each for four of the eight SRAMs. The SRAMs are clocked ahead of the registers around them, which costs
-setup only on the paths into them and gives their inputs hold margin.
+floorplan that gives two feed buffers, each for four of the eight SRAMs. The
+SRAMs are clocked ahead of the registers around them, which costs setup only
+on the paths into them and gives their inputs hold margin.
 
 Insertion is measured from the block's ``clk`` pin. It is the latest arrival
 of the rising edge at any register or SRAM clock pin, at SS with the 5 % late
