@@ -12,7 +12,8 @@ The block handed over is release 1.2, as run r31 built it with
 ``make signoff`` from the flow of e65a206 (its recorded figures are in
 811839f): the closed block ``cpr`` and its Vt-recovered database ``cpr_vt``,
 which is the one handed over, both ended the whole sign-off run in SIGNOFF
-PASS with every check of the project's own passing (run r31's record).
+PASS with every check of the project's own passing, and
+``signoff run --release`` passed on both at 811839f (run r31's record).
 Release 1.2 keeps the full rate on streams that change transform size between
 blocks. It misses one target of the requirements, the size, listed at the
 end. Every figure below was read on r31's databases unless another source is

@@ -222,7 +222,7 @@ machine, with its ECO stage and sign-off at 95e8331. Run r31 builds e65a206, whi
 gives the SRAM clock buffers feed buffers and splits leaves that reach far,
 from the tree stage on, on r30's synthesis, floorplan and placement, whose
 inputs are unchanged; its ``make signoff`` ended with every verdict passing,
-and it is release 1.2.
+``make release`` passed on both levels, and it is release 1.2.
 
 The layout picture ``placed.png`` is made by ``scripts/picture.tcl`` and
 ``scripts/picture.py`` from r31's closed block after its ECO stage
@@ -285,5 +285,6 @@ of r26, where the machine's available memory fell to 2,896 MB, 21 minutes
 (15:39 to 16:00) on 852f33b beside the placement and tree stage of r27, and
 22 minutes (17:42 to 18:04) on b1d8d59 beside r27's global routing, and
 18 minutes (1,050 s) on 8a36c4d beside r27's ECO stage and the start of its
-sign-off, and 16 minutes (04:18 to 04:34) on e65a206 at a lower priority
-beside r31's global routing.
+sign-off, 16 minutes (04:18 to 04:34) on e65a206 at a lower priority
+beside r31's global routing, and 15 minutes (08:59 to 09:14) on ab69e54 at a
+lower priority beside ``make release-cpr`` of r31.

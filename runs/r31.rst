@@ -232,6 +232,15 @@ min in all. The tree stage to the end of ``make signoff`` ran 4 h 50 min.
 Release runs
 ------------
 
-``make release THREADS=14`` started at 08:54 on this build, at 811839f, which
-adds this run's recorded figures (``runs/signoff.csv``), the pictures and the
-pending list to e65a206; its result is not in this record yet.
+``make release THREADS=14`` ran on this build at 811839f, which adds this
+run's recorded figures (``runs/signoff.csv``), the pictures and the pending
+list to e65a206, from 08:54 to 09:39 (exit status 0):
+
+- ``cpr``: **SIGNOFF PASS**, 28 checks passed, the record among them (17 of
+  17 recorded figures compared); not applicable: lock (no lock beside the
+  clone), frozen, antenna, rebuilt, levels and faults;
+- ``cpr_vt``: **SIGNOFF PASS**, 29 checks passed.
+
+``make ci`` on a clean clone with an empty HOME passed on e65a206 (04:18 to
+04:34, beside this run's global routing) and on ab69e54 (08:59 to 09:14,
+beside ``make release-cpr``).

@@ -67,8 +67,9 @@ that interval less the header beat.
 Release 1.2 (run r31) is signed off on both levels: the closed block `cpr`
 and its Vt-recovered database `cpr_vt` each ended SIGNOFF PASS, and every
 check of our own passed on both, so `make signoff` ended with exit status 0.
-`make release` was started on this build at 811839f; its result is not in
-this record yet. Release 1.2 is the hand-off, and `doc/integration.rst`
+`make release` then passed on both levels' databases at 811839f (SIGNOFF
+PASS, 28 checks on `cpr` and 29 on `cpr_vt`, the recorded figures compared).
+Release 1.2 is the hand-off, and `doc/integration.rst`
 describes it. It keeps the full rate on streams that change transform size
 between blocks: the transform's transpose and reorder buffers hold a 4x4
 transform block in half a slot, and the reorder buffer has six slots
