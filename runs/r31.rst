@@ -118,13 +118,13 @@ script as soon as routing had ended (07:20).
 - detailed routing: markers after each pass 33,919, 3,853, 2,361, 50, 3, 3,
   0; 722,549 um of wire, 1,271,635 vias.
 
-========================== ========== ========= ======================== ========
-stage                      time       tool peak lowest available memory beside
-========================== ========== ========= ======================== ========
+========================== ========== ========= ======================== ============
+stage                      time       tool peak lowest available memory  beside
+========================== ========== ========= ======================== ============
 clock tree and repair      13.9 min   2,548 MB  45,215 MB
 global route and repair    35.6 min   3,906 MB  38,496 MB                ``make ci``
 detailed routing           2 h 26 min 35,357 MB 12,354 MB
-========================== ========== ========= ======================== ========
+========================== ========== ========= ======================== ============
 
 (``scripts/stage_table.py`` on the flow's logs and ``build/memlog.tsv``;
 ``make ci`` ran at a lower priority from 04:18 to 04:34.)
@@ -142,28 +142,28 @@ and the SRAM clock pins 310.1 to 312.0 ps. The path to the latest register
 and to a register of the mended branch, on the closed block (with the
 driver):
 
-============================================ ============ ==========
-buffer                                       cell         arrival
-============================================ ============ ==========
-``clk_pin_buffer``                           BUFx24 SLVT  30.9
-``wire21558`` (trunk)                        BUFx12f SLVT 65.6
+============================================================ ============ ==========
+buffer                                                       cell         arrival
+============================================================ ============ ==========
+``clk_pin_buffer``                                           BUFx24 SLVT  30.9
+``wire21558`` (trunk)                                        BUFx12f SLVT 65.6
 *to* ``u_itx_row.storage[4].storage_half[1].stored[48]``
-``clkbuf_0_clk`` (gates' tree root)          BUFx24 SLVT  121.9
-``clkbuf_1_1_0_clk``                         BUFx12 SLVT  151.0
-``clkbuf_2_2_0_clk``                         BUFx12 SLVT  189.2
-``clkbuf_leaf_22_clk``                       BUFx12 SLVT  246.6
-half gate ``...storage_half[1].gate.gate``   ICGx4 SLVT   283.4
-``clkbuf_2_3_0_...storage_half[1]``          BUFx12 SLVT  316.7
-``clkbuf_3_7__f_...storage_half[1]``         BUFx24 SLVT  347.9
-register                                     SDFH         352.5
+``clkbuf_0_clk`` (gates' tree root)                          BUFx24 SLVT  121.9
+``clkbuf_1_1_0_clk``                                         BUFx12 SLVT  151.0
+``clkbuf_2_2_0_clk``                                         BUFx12 SLVT  189.2
+``clkbuf_leaf_22_clk``                                       BUFx12 SLVT  246.6
+half gate ``...storage_half[1].gate.gate``                   ICGx4 SLVT   283.4
+``clkbuf_2_3_0_...storage_half[1]``                          BUFx12 SLVT  316.7
+``clkbuf_3_7__f_...storage_half[1]``                         BUFx24 SLVT  347.9
+register                                                     SDFH         352.5
 *to* ``u_pbuf.tag_port[2][0]``
-``clkbuf_regs_0_clk``                        BUFx24 SLVT  120.7
-``clkbuf_3_1_0_clk_regs``                    BUFx12 SLVT  235.6
-``clkbuf_5_7_0_clk_regs``                    BUFx12 SLVT  266.7
-``clkbuf_6_15__f_clk_regs``                  BUFx24 SLVT  292.1
-``clkbuf_leaf_640_clk_regs``                 BUFx12 SLVT  343.2
-register                                     SDFH         344.3
-============================================ ============ ==========
+``clkbuf_regs_0_clk``                                        BUFx24 SLVT  120.7
+``clkbuf_3_1_0_clk_regs``                                    BUFx12 SLVT  235.6
+``clkbuf_5_7_0_clk_regs``                                    BUFx12 SLVT  266.7
+``clkbuf_6_15__f_clk_regs``                                  BUFx24 SLVT  292.1
+``clkbuf_leaf_640_clk_regs``                                 BUFx12 SLVT  343.2
+register                                                     SDFH         344.3
+============================================================ ============ ==========
 
 ``clkbuf_5_7_0`` now drives two loads, with an output slew of 14.9 ps
 (r30: six loads, 33.6 ps). The latest registers are now those of the
